@@ -197,8 +197,8 @@ Code   Name         Relation                            Reads
 0x37   vmflt.vf     ``a < f``, FP; NV on any NaN        vs1
 ====== ============ =================================== ===============
 
-A compare with a NaN operand gives 0 (vmsne: 1 for integers only, since it
-is an integer compare).
+An FP compare with a NaN operand gives 0. Integer compares compare the bit
+patterns, whatever they would mean as FP values.
 
 ALU, mask operations. Each writes bit ``i`` of ``md = vd[2:0]`` for every
 active element from bits of ``m1 = m[vs1[2:0]]`` and ``m2 = m[vs2[2:0]]``.
@@ -223,7 +223,8 @@ Code   Name         Effect                                                 Reads
 0x48   vse          ``vs3`` elements to store beats (section 5)            vs3
 ====== ============ ====================================================== ======
 
-Every source above, and ``m[vm]`` of a masked operation, is read. ``vd`` (or
+Every source above, and ``m[vm]`` of a masked operation, is read. An
+unmasked operation ignores ``vm``. ``vd`` (or
 ``md``) is written. An operation may name the same register as source and
 destination. Each element then reads the old value of its own element.
 
@@ -269,7 +270,8 @@ Subnormal inputs and outputs are kept (no flush to zero). Every NaN result is
 the canonical NaN ``0x7FC00000``. NV is raised when an operand is a
 signaling NaN, when the product is ``inf x 0`` (whatever the addend), and
 when infinities of opposite sign are added. An overflow gives an infinity
-with OF and NX. Integer, logical and mask operations raise no flag.
+with OF and NX. Integer, logical and mask operations, loads and stores raise
+no flag.
 
 A load completes only after every lane has taken all of its beats. A store
 completes only after its final beat (``lsu_st_last``) has been transferred.

@@ -193,7 +193,7 @@ class HandCases(unittest.TestCase):
         self.check((0x00800001, 0x3F800000, fp32.NEGATIVE_ZERO, 0, 0), 0x00800001, 0)
 
     def test_subnormal_operands(self):
-        self.check((0x00000001, f(2.0 ** 149), 0, 0, 0), fp32.ONE, 0)
+        self.check((0x00000001, f(2.0 ** 127), 0, 0, 0), 0x34800000, 0)
         self.check((0x007FFFFF, fp32.ONE, 0x00000001, 0, 0), 0x00800000, 0)
         self.check((0x00400000, 0x00400000, f(1.0), 0, 0), fp32.ONE, NX)
         self.check((0x00400000, 0x00400000, 0, 0, 0), 0, UF | NX)
