@@ -1,0 +1,206 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their coverage
+.. ===========================================================================
+
+=======================
+Agogo-VPU design review
+=======================
+
+1 Findings
+==========
+
+Rows DR-1 to DR-13 come from a review of the design specification against
+the requirements, in which concrete cases were worked by reading. No flow or
+simulation was run for it. Rows R2-1 to R2-6 are further cases found later by
+reading the specification. This document records the findings and what covers each, and it
+describes no review meeting. Every fix below is part of the design
+specification or the interface specification.
+
+The coverage names testbench runs by their plusarg (``test=NAME``), the two
+Murphi models (``murphi/lane_scoreboard.m`` for the lane, ``murphi/top_issue.m``
+for the top), the RTL assertion on the chaining bound, and placed timing
+runs. A row names what covers the case, not a result.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A slot is reused while the top still holds its old counts of 32. A
+       ``vadd v9`` passes its WAW check against the new ``vfma v9`` in that
+       slot, writes first and is overwritten. The old flags retire with the
+       new operation.
+     - serious
+     - Slot phase bit, toggled at issue and returned by the lanes. Counts
+       and flags count only while the phase matches.
+     - ``test=chain`` (four ``vl = 8`` operations, then ``vfma v9`` and
+       ``vadd v9``). Phase property of the top model.
+   * - DR-2
+     - With ``vl`` not a multiple of 8, a store waits forever for lanes that
+       have no element in its last beat, and early beats of a short load
+       shift every later load.
+     - serious
+     - The issue word carries the beat count. Each load takes exactly that
+       many entries. Stores send indexed messages with an end mark.
+     - ``test=beats`` (``vl`` 1, 7, 8, 9, 13, 255, 256, all-zero mask, early
+       LSU beats).
+   * - DR-3
+     - A consumer longer than its producer waits in a lane for a count that
+       never passes the producer's element count, and the cluster hangs.
+     - serious
+     - A read of element ``e`` waits only while the producer's count is at
+       most ``e`` and below its element count.
+     - ``test=chain`` (producer ``vl`` 0, 1, 8, 13, 255 against a consumer
+       of 256). Deadlock property of the lane model with unequal counts.
+   * - DR-4
+     - A queued consumer keeps a producer tag for a slot that is reused by
+       a store chained on that consumer, so each waits for the other.
+     - serious
+     - A lane clears every tag naming slot ``s`` when it captures an
+       operation into ``s``.
+     - ``test=review`` (the sequence). Lane model with four slots and a
+       slot reused while a consumer waits.
+   * - DR-5
+     - ``vl`` above ``32 x LANES`` puts a 33rd element in a lane, which lands
+       in the next register.
+     - serious
+     - Such operations, reserved opcodes and nonzero reserved bits are
+       rejected and complete in order with the illegal flag.
+     - ``test=illegal`` (``vl = 32 x LANES``, ``32 x LANES + 1``, 511, each
+       reserved opcode). Reference model at ``LANES`` 6, 7 and 8.
+   * - DR-6
+     - A registered ``lsu_st_ready`` sends a beat twice when ready rises and
+       drops one when it falls.
+     - serious
+     - ``lsu_st_ready`` drives the clock-gate enables of the store output
+       register and skid entry through one buffer.
+     - ``test=stall`` (random and alternating ready during 32-beat stores).
+       Setup slack of the ``lsu_st_ready`` path at SS.
+   * - DR-7
+     - A five-cycle store credit loop with four credits gives 0.8 beats per
+       cycle.
+     - serious
+     - The send decision adds the incoming credit flop, so the loop is four
+       cycles. No register may be added on those wires.
+     - ``test=workload`` (stores at one beat per cycle). Placed timing of the
+       window and credit paths at SS.
+   * - DR-8
+     - A masked FMA after a compare waited for the whole compare, so a mask
+       bit was read 36 cycles after its write.
+     - serious
+     - Mask RAW is chained. The skip stage uses mask bits below the mask
+       producer's done count.
+     - ``test=chain`` (compare then masked FMA at ``vl = 256``). Chaining
+       bound assertion. ``test=random`` (seeds 1 and 2) with random masks.
+   * - DR-9
+     - A sparse masked store moved 32 beats, 31 of them empty, so it took far
+       longer than its active elements.
+     - serious
+     - Stores carry ``lsu_st_index`` and ``lsu_st_last`` and drop empty beats
+       except a final one. Loads still move all their beats.
+     - ``test=masked`` (1, 4 and 32 active elements in the busiest lane,
+       finish time and beats).
+   * - DR-10
+     - Older operations held a bank's read port for 32 cycles, so a chained
+       read came 27 cycles after its producer's write.
+     - serious
+     - Round robin over at most six requesters per bank, giving the 8-cycle
+       bound.
+     - ``test=review`` (the sequence). Chaining bound assertion. Bound
+       property of the lane model.
+   * - DR-11
+     - The ready outputs stay high in the first cycle of ``rst_n``, so a
+       transfer in that cycle is ambiguous.
+     - minor
+     - The sequencer and the LSU are in the core reset domain, and that
+       transfer is void on both sides.
+     - ``test=reset`` (``rst_n`` in mid-traffic with ready high).
+   * - DR-12
+     - A ``rst_n`` pulse shorter than a ring period is missed by the ring
+       side, so an access during it gets no error.
+     - minor
+     - ``rst_n`` lasts at least 32 ``clk`` cycles and ``ring_rst_n`` at least
+       8 ring cycles.
+     - ``test=reset`` and ``test=ring`` (each reset alone and both, at the
+       minimum length, in each cycle of a transfer, access right after).
+   * - DR-13
+     - A lane with no active element had no rule to finish its done count.
+     - minor
+     - The skip stage moves the count to the element count once older
+       elements are written.
+     - ``test=masked`` (all-zero mask on each unit).
+   * - R2-1
+     - A masked load with every element inactive finishes in each lane before
+       its beats arrive and retires. A later load is issued and overruns the
+       lane's queue of two loads, which still holds the old one.
+     - serious
+     - A lane holds a load's done count below its element count until it has
+       taken the full beat count.
+     - ``test=masked`` (all-zero load followed by dense loads, beats held
+       back). ``test=beats``.
+   * - R2-2
+     - A lane that has sent its end mark sends the first message of the next
+       store, and the window mixes it into a beat of the current store. An
+       end-mark-only entry at beat 0 also pulls the beat index down.
+     - serious
+     - A lane's entries after its end mark are ignored until the store's
+       last beat has left. End-mark-only entries take no part in choosing
+       the beat index.
+     - ``test=beats`` (back-to-back stores of unequal ``vl``).
+       ``test=random`` (seeds 1 and 2). Window property of the top model.
+   * - R2-3
+     - Under a mask still being produced, a lane sends an element's message
+       before it knows whether a later element is active, so the end mark
+       cannot be placed.
+     - serious
+     - Each message is held until the next active element is found or the
+       remaining mask bits are known zero.
+     - ``test=chain`` (compare then masked store). ``test=masked``.
+   * - R2-4
+     - Beats sent for a rejected load are taken by the next load, which
+       loads wrong data.
+     - minor
+     - The interface specification states that a rejected load or store
+       moves no beats, and the sequencer applies the same legality rules.
+     - ``test=illegal`` (rejected loads and stores between dense loads).
+   * - R2-5
+     - The top's IR check had no power figure for the lanes, so it would
+       pass on a mesh that carries no lane current.
+     - serious
+     - The top's power check draws each lane's signed-off power, with its
+       12 mW of SRAM, at the lane's M6 supply pins. The top's locked limits
+       have no such entry, so the top's sign-off configuration carries it.
+     - The top's power and IR check in its sign-off run.
+   * - R2-6
+     - The 8-cycle bound ignored the read collision rule. A chained read that
+       meets the write of its word's other half after five lost rounds comes
+       at ``W + 9``, or later if it loses its turn.
+     - serious
+     - The done count is raised when the write is fixed, one cycle before
+       the write. A read blocked by a collision keeps its turn. The worst
+       case is ``W + 8``.
+     - Chaining bound assertion. ``test=chain``. Bound property of the lane
+       model.
+
+2 Margins
+=========
+
+The budgets close, some narrowly. The narrow ones are listed below, with the
+run that measures each.
+
+=============================================== =================================
+Margin                                          Measured by
+=============================================== =================================
+Store credit loop of exactly four cycles        ``test=workload``, placed timing
+West pins on M4 and M6 at two-track spacing     Pin placement of the top
+Lane utilization near 60% after repair          Placement of the lane
+SRAM clock lead of 12 to 18 ps at FF            Clock report and hold buffers
+Top's 2.0% IR share with the bump model         The top's IR check
+=============================================== =================================

@@ -1,0 +1,707 @@
+.. ===========================================================================
+.. plan.rst : design, floorplan and clocking of Agogo-VPU
+.. ===========================================================================
+
+==============================
+Agogo-VPU design specification
+==============================
+
+1 Design
+========
+
+1.1 Lanes and spine
+-------------------
+
+Agogo-VPU is a cluster of ``LANES`` FP32 vector lanes, built with eight, for
+a core clock of 0.8 GHz in ASAP7. Each lane is a hardened partition
+(``vpu_lane``, instances ``u_lane0`` to ``u_lane7``) with no parameter and no
+lane number. It contains an FP32 fused multiply-add (FMA) pipeline, an
+integer and logical unit (ALU), operand staging, eight mask registers with a
+skip stage, its slice of the element scoreboard, and its slice of the vector
+register file in eight two-port 64x64 SRAMs (``fakeregfile_64x64`` behind
+``vpu_regfile_bank``).
+
+The top level (``agogo_vpu``) sits in a spine between two rows of four lanes.
+It contains the port registers, the decode and issue stages, the chaining
+scoreboard, the store reorder window and output FIFO, the load distribution,
+the completion stream and the control ring station. The ports, the operation
+encoding and the registers are defined in the interface specification.
+
+Figures marked as estimates in this document are planning values. Figures
+measured on the design are added from named runs and replace them.
+
+1.2 Element interleave and register layout
+------------------------------------------
+
+Element ``i`` of a vector sits in lane ``i mod LANES`` at lane element index
+``e = i / LANES``. A vector of length ``vl`` therefore has
+``(vl + LANES - 1 - L) / LANES`` elements in lane ``L``, at most 32, and the
+top gives each lane this count at issue. With eight lanes, load and store
+beat ``k`` holds lane element ``k`` of every lane.
+
+Each lane holds 32 registers of 32 elements in eight banks. The placement of
+an element is given below.
+
+============== ================================================================
+Item           Rule
+============== ================================================================
+Bank           ``r mod 8`` for register ``r``
+Word           ``(r / 8) x 16 + e / 2``, 0 to 63
+Half           Low half (bits 31:0) for even ``e``, high half for odd ``e``
+Write          Both halves are addressed, and the write mask selects one
+============== ================================================================
+
+Operations whose registers differ modulo 8 use distinct banks. Each bank has
+one read port and one write port, so an FMA whose three sources share no
+bank reads one element of each source per cycle.
+
+2 Lane
+======
+
+2.1 Pipeline
+------------
+
+The lane pipeline is listed by stage. The cycle column counts from the
+element's skip stage.
+
+======== ======= =============================================================
+Stage    Cycle   Function
+======== ======= =============================================================
+L0       before  Issue capture. Each unit (FMA, ALU, load, store) holds one
+                 active and one queued operation
+L1       0       Skip stage (next active element), scoreboard check, bank read
+                 request
+L2       1       Bank arbitration and SRAM read address. An FMA element
+                 reserves its write cycle
+L3       2       SRAM read (218 ps typical, timed with a 10% derate)
+L4       3       Operand staging from a 64-bit read buffer per source (FMA
+                 three, ALU two, store one)
+E1-E5    4-8     FMA, IEEE 754 binary32, round to nearest even, subnormals,
+                 five flags
+A1       4       Integer, logical, shift, compare and mask operations
+W        9 / 5   Bank write (FMA / ALU). The done count is raised at its
+                 start (section 2.2)
+======== ======= =============================================================
+
+An FMA element therefore writes nine cycles after its skip stage and an ALU
+element five cycles after, when each wins its bank at once. A store element
+leaves L4 into the lane's store output flop. A load element is taken from
+the load buffer and written in a free write cycle of its bank.
+
+The skip stage issues one active element per cycle and, in the same cycle,
+jumps over the inactive elements that follow it, so a masked operation
+takes one cycle per active element.
+
+2.2 Element scoreboard
+----------------------
+
+Each lane keeps a done count for each of the four slots. It is the number of
+leading lane elements of the slot's operation that are written or skipped,
+0 to 32. Skipped elements are counted in element order, once every older
+element of the operation is written. When no active element is left, the
+skip stage moves the count to the lane's element count once the older
+elements are written.
+
+A read of element ``e`` of a register that an in-flight slot writes waits
+while that slot's done count is at most ``e`` and below the slot's element
+count in this lane. A consumer longer than its producer therefore reads the
+old values beyond the producer's end.
+
+The scoreboard follows the rules below.
+
+================= ============================================================
+Rule              Statement
+================= ============================================================
+Done count        Raised at the end of the cycle before the bank write, when
+                  the write is fixed for the next cycle (an FMA element
+                  leaving E5, an ALU or load element granted a free write
+                  cycle). The count of an operation that writes a mask
+                  register rises at the end of its write cycle
+Slot phase        The lane captures ``iss_phase`` with the operation and
+                  returns it on ``sb_phase`` beside the done count and flags
+Tag clearing      When the lane captures an operation into slot ``s``, it
+                  clears every producer tag naming ``s`` in the operations it
+                  already holds
+Mask chaining     The skip stage uses only the mask bits below the mask
+                  producer's done count, or all bits once that count equals
+                  the producer's element count, and waits while the next
+                  candidate lies beyond them
+Read buffer       A half of a read buffer serves a later element only if that
+                  element was already covered when the word was read.
+                  Otherwise the word is read again
+Read collision    A read never addresses the word that its bank writes in the
+                  same cycle. It is held for one cycle and keeps its
+                  arbitration turn
+Write reservation At L2 an FMA element reserves its bank's write port for its
+                  W cycle in a per-bank reservation shift register. ALU and
+                  load writes use the cycles left free
+================= ============================================================
+
+Tag clearing is safe because the top reissues a slot only after its old
+operation has completed in every lane. The FMA never stalls after E1, which
+is why its write cycle is reserved early. Loads wait for free write cycles
+in the eight-entry load buffer.
+
+The collision rule exists because the SRAM model returns X for a read of the
+word written in the same cycle. Because the done count leads the write by
+one cycle, an element counts as covered already in the cycle of its write.
+A read of its word in that cycle is held by the collision rule, so every
+element that a read finds covered, including the other half that the read
+buffer keeps, was written before the word was read.
+
+A mask register is a flop that has no write port to schedule, so its
+producer's count rises with the write itself. The skip stage then sees the
+new bit in the cycle after the write.
+
+2.3 Chaining bound
+------------------
+
+The chaining latency, from a producer's write of an element to the dependent
+read of that element in the same lane, is at most 8 cycles. The worst case
+is derived with the producer's write in cycle ``W``.
+
+============ =================================================================
+Cycle        Event
+============ =================================================================
+W - 1        The write is fixed, and the done count is raised at the end of
+             the cycle
+W            The write takes place. The consumer's skip stage sees the count
+W + 1        The consumer's request enters bank arbitration (L2)
+W + 2        Earliest SRAM read (L3) when the request wins at once
+W + 7        Latest read after five lost arbitration rounds
+W + 8        Latest read when that read also meets a collision
+============ =================================================================
+
+Each bank arbitrates round robin over at most six requesters (FMA three,
+ALU two, store one), so a request loses at most five rounds. A collision
+costs one cycle and the blocked read keeps its turn, so it cannot lose
+further rounds. At most one collision can occur on the way. While the
+consumer waits, only the producer writes the register, because a later
+writer waits at issue for the consumer (WAR) and an older writer was waited
+for by the producer (WAW). The word holds elements ``e`` and ``e xor 1``.
+Element ``e`` is written in cycle ``W``, before any read, and the other
+element is written once, so only that write can collide.
+
+A read blocked by a collision that lost its turn could wait five more
+rounds, and a count raised at the write itself would move every read one
+cycle later. Either would break the bound.
+
+An RTL assertion in the lane checks that every chained read of an element
+comes within 8 cycles of its producer's write. The lane Murphi model checks
+the same bound.
+
+2.4 Loads and stores in the lane
+--------------------------------
+
+Each load beat gives every lane one ``ld_`` element, which enters the lane's
+eight-entry load buffer. A load takes exactly ``iss_beats`` entries,
+whatever its element count in this lane, and the lane pulses ``ld_credit``
+once for each entry taken. A lane holds a load's done count below its
+element count until it has taken the full beat count. A masked load whose
+elements are all inactive therefore finishes no earlier than its beats
+arrive.
+
+A store sends one ``st_`` message for each active element, in element order,
+with its beat index. The message of the lane's last active element carries
+the end mark, and a lane with no active element sends a single end mark
+without data. Under a mask that is still being produced, the lane cannot
+tell whether an element is its last. It therefore holds each message until
+the skip stage has found the next active element or the remaining mask bits
+are known to be zero. Each lane holds four store credits and spends one per
+message.
+
+2.5 Cells
+---------
+
+The cell estimate for a lane is listed below.
+
+============================================ ============
+Function                                     Cells
+============================================ ============
+FMA pipeline                                 9,000
+ALU and mask registers                       3,000
+Operand staging and read buffers             4,000
+Skip stages, scoreboard and bank control     4,000
+Load buffer, store path and boundary flops   4,000
+Total (estimate)                             24,000
+============================================ ============
+
+3 Top level
+===========
+
+3.1 Issue
+---------
+
+An operation passes the west port register and the decode stage, which
+applies the legality rules of the interface specification, section 3.4, and
+then waits in the issue stage. The issue stage grants one operation per
+cycle when a slot is free, its unit has fewer than two operations in flight,
+and every older slot with which it has a WAR or WAW hazard on a vector or
+mask register is complete. A slot is complete when its done count equals
+its target in every lane and every lane's returned phase matches the slot's
+phase. RAW hazards do not wait at issue, since the lanes chain them element
+by element.
+
+The issue register drives every lane's ``iss_`` inputs. It gives each lane
+its own element count and the operation's beat count, and names the producer
+slot of each vector source and of the mask. A rejected operation takes a
+slot for ordering but is not sent to the lanes, and completes with the
+illegal-operation flag.
+
+The chaining check runs in one cycle from the count registers to the issue
+register. Its gate depth is estimated below.
+
+========================================================= =============
+Step                                                      Gate levels
+========================================================= =============
+6-bit equality of count and target, with the phase match  3
+Eight-way AND over the lanes                              3
+Hazard select with the busy bits                          2
+Grant (valid, free slot, unit count)                      3
+Issue register enables and fan-out                        4
+Total (estimate)                                          15
+========================================================= =============
+
+The register comparisons that find WAR and WAW hazards run in parallel with
+the count compare and add no depth. The check is placed as one group in the
+west spine, beside the count registers.
+
+3.2 Scoreboard and completions
+------------------------------
+
+The scoreboard holds, for 4 slots and 8 lanes, a 6-bit done count and a
+6-bit target, with the slot phases and the returned flags. Its count
+registers capture the lanes' ``sb_`` outputs beside the issue stage.
+
+Each slot has a phase bit that toggles when an operation is issued into it.
+The top uses a slot's counts and flags only while every lane's returned phase
+matches. The new counts reach the count registers four cycles after issue,
+through the lane's input flop, its slot capture, its output flop and the
+count register. Without the phase, a reused slot would look complete on its
+old counts for those four cycles.
+
+The oldest slot retires when it is complete. A store also needs its final
+beat transferred. The retiring slot sends one completion with the OR of the
+eight lanes' flags.
+
+3.3 Reorder window and store FIFO
+---------------------------------
+
+The reorder window has four entries per lane, written directly by the lanes'
+``st_`` outputs. It builds the beats of the current store as follows.
+
+- The next beat index ``k`` is the lowest beat index among the lanes' head
+  entries. Entries that carry only an end mark take no part in this choice.
+- The beat leaves when every lane holds an entry at its head or has sent its
+  end mark. It carries the elements of the lanes whose head is beat ``k``,
+  with mask bits from their active flags.
+- A lane's entries after its end mark belong to the next store. They are
+  ignored until the current store's last beat has left.
+- The beat is the last (``lsu_st_last``) when every lane has sent its end
+  mark with it or before it. End-mark-only entries leave with that beat. A
+  store in which every lane sends only an end mark leaves as one beat with
+  index 0 and a zero mask.
+
+The window moves each beat into a two-entry output FIFO at the west edge,
+which drives ``lsu_st_``. The window releases a beat only on the FIFO's
+registered occupancy. Each lane gets a store credit back when one of its
+entries leaves the window.
+
+The credit loop runs from the lane's send decision through its output flop,
+the window entry and the release to the credit flop. The lane's send
+decision adds the incoming credit flop to its counter, so the loop takes
+four cycles and four credits keep one beat per cycle with no cycle to spare.
+The lane-to-window and credit-to-lane wires are therefore full-cycle
+flop-to-flop paths, and no register stage may be added to them.
+
+``lsu_st_ready`` is the one input that is not registered. It passes one
+input buffer to the enables of the clock gates on the store output register
+and its skid entry, so the FIFO advances in the cycle of the transfer. A
+registered ready would send a beat twice when ready rises and drop one when
+it falls.
+
+3.4 Load distribution and credits
+---------------------------------
+
+A load beat is registered at the west edge when ``lsu_ld_ready`` is high. It
+then reaches the lanes through one register per lane pair (lanes ``L`` and
+``L + 4``), placed at the pair's position along the spine.
+``lsu_ld_ready`` is a flop. The top counts the free load buffer entries of
+each lane, minus the beats in flight, and adds one for each ``ld_credit``
+pulse. Ready is high when every lane has room for another beat.
+
+Beats belong to loads in acceptance order, and a lane takes exactly a load's
+beat count whatever its mask. Beats can arrive before their load is issued,
+and they wait in the load buffer. The LSU must deliver load beats without
+waiting for store beats of later operations. A store under a chained mask
+can wait for a compare that chains on a load, and that load needs its beats.
+
+3.5 Control port
+----------------
+
+The control port is a ring station on ``ring_clk``. It forwards each ring
+word after exactly two ``ring_clk`` cycles and executes the register
+accesses addressed to it. The registers in the ``clk`` domain (flags,
+operation and element counters) are shadowed in the ring domain through a
+four-phase request and acknowledge handshake with ``vpu_sync2`` two-flop
+synchronizers on both sides. The ring side sees ``rst_n`` through a two-flop
+synchronizer, and an access made while the core is in reset ends with
+status 1.
+
+3.6 Cells
+---------
+
+The cell estimate for the top level is listed below.
+
+============================================ ============
+Function                                     Cells
+============================================ ============
+Issue and decode                             2,500
+Scoreboard                                   2,000
+Reorder window and output FIFO               4,000
+Load path                                    2,000
+Control port                                 2,000
+Completions and port registers               1,500
+Total (estimate)                             14,000
+============================================ ============
+
+4 Clocking
+==========
+
+The cluster has two clocks, ``clk`` and ``ring_clk``. They are listed below.
+
+========== ============= ============= ==========================================
+Clock      Func period   Shift period  Sinks
+========== ============= ============= ==========================================
+clk        1.25 ns       10 ns         Lane flops and SRAMs, spine flops
+ring_clk   10 ns         10 ns         Ring station, ring side of the handshake
+========== ============= ============= ==========================================
+
+The two clocks are asynchronous. Every crossing between them goes through a
+``vpu_sync2`` synchronizer within the handshake.
+
+One ``clk`` tree runs from the pin at the center of the south edge on M7,
+through the channel between the second and third south lanes (lanes 5 and 6),
+to the center of the spine. From there a trunk runs along the spine to four
+taps, one at each lane pair. Each tap drives the clock pins of its north and
+south lane and the spine flops near it. Each lane builds its own tree from
+its clock pin, which sits at the center of its spine edge.
+
+The clock budgets at SS are listed below.
+
+=========================================== ============ ============ ============
+Item                                        Budget       Limit        Basis
+=========================================== ============ ============ ============
+Root to a lane clock pin (trunk)            250 ps       none         estimate
+Lane clock pin to a lane sink               250 ps       none         estimate
+Insertion delay to any flop or SRAM pin     500 ps       600 ps       derived
+SRAM clock lead over the lane's flops       30 to 40 ps  none         estimate
+Spread of all sinks across the cluster      80 ps        100 ps       estimate
+Port register from the mean arrival         30 ps        30 ps        sign-off
+=========================================== ============ ============ ============
+
+Each lane hangs its SRAM clock pins 30 to 40 ps ahead of its flops. The lead
+covers most of the SRAMs' 50 ps input hold and gives the read path the same
+time, at the cost of the same time on the SRAM address path (L2). At FF the
+lead shrinks to about 12 to 18 ps (estimate), and the rest of the hold is
+fixed with buffers on the lane's SRAM input paths. The spine flops are
+balanced to the lane flops, so the 80 ps spread includes the SRAM lead.
+
+Hold across the partition boundary is fixed on the data paths, never by
+skewing port registers. The ``ring_clk`` tree serves only the ring station
+and the ring side of the handshake.
+
+5 Resets
+========
+
+Both resets are active low and synchronous to their own clock. Their effects
+at the ports are given in the interface specification, section 2. Inside
+the cluster they act as listed below.
+
+============ ================ ==================================================
+Reset        Minimum length   Effect
+============ ================ ==================================================
+rst_n        32 clk cycles    Clears the control state of the spine and of every
+                              lane (slots, counts, phases, credits, buffers,
+                              window, FIFO, completion state). The vector and
+                              mask registers keep their contents
+ring_rst_n   8 ring cycles    Clears the ring station, the scratch register, the
+                              shadow registers and the ring side of the
+                              handshake. No effect on the ``clk`` domain
+============ ================ ==================================================
+
+``rst_n`` is registered at the west edge and reaches the lanes from the
+spine's reset register. Its minimum length is set by the ring side, which
+sees it through a two-flop synchronizer on a 10 ns clock. A low level is
+sampled cleanly by the ring side only after a full ring period, and one more
+period is lost when the first edge falls in the flop's aperture. The
+synchronizer then needs its second stage, one more period. Three ring
+periods (30 ns) are therefore the least that always reaches the ring side.
+32 cycles of 1.25 ns are 40 ns, which adds one ring period of margin and
+covers the few ``clk`` cycles of the reset's own register stages.
+
+``ring_rst_n`` must cover the station's two-cycle forwarding pipeline and the
+return of the handshake to idle. A request raised before the reset is
+dropped, the ``clk`` side lowers its acknowledge after its two synchronizer
+stages, and the ring side sees that after two more ring cycles, about three
+ring periods in all. Eight ring cycles cover both with margin.
+
+6 Floorplan
+===========
+
+6.1 Cluster
+-----------
+
+The cluster is a rectangle of about 460 x 235 um. Lanes 0 to 3 form the north
+row (R0) and lanes 4 to 7 the south row (MX), so every lane's pins face the
+spine. Lane ``L`` and lane ``L + 4`` form a pair in one column. The spine,
+about 50 um tall, lies between the rows. Its west end holds the port
+registers, the issue stage, the scoreboard, the reorder window and the output
+FIFO. Its center holds the clock root, and each lane pair's distribution
+registers sit at the pair's own position.
+
+The main sizes derive as follows.
+
+=============================== ================================================ ==========
+Item                            Derivation                                       Basis
+=============================== ================================================ ==========
+Width 460 um                    4 lanes x 110 um = 440 um, plus three channels   estimate
+Channels about 6.7 um           (460 - 440) / 3, within the 12 um limit          derived
+Height 235 um                   2 x 90 um + 50 um spine = 230 um, plus 5 um of   estimate
+                                gaps between rows and spine
+Spine 50 um                     Set by the west pins and the spine's routing     estimate
+                                cut (below)
+=============================== ================================================ ==========
+
+The west edge carries 646 pins. These are the sequencer link (107), the load
+link (266), the store link (272) and ``rst_n``. Pins on the west edge must be
+on horizontal layers. At two-track spacing M4 (48 nm pitch) gives 50 um /
+96 nm = 520 places and M6 (64 nm pitch) gives 50 um / 128 nm = 390. M4 alone
+is too few, and M4 and M6 together give 910 places for 646 pins, so the west
+pins are spread over both layers. The ring and scan pins sit on the north
+edge above lane 0 and reach the spine on M7 over the lane. The clock pin is
+at the center of the south edge on M7.
+
+The lanes route no higher than M6, so the top's east-west wires run only in
+the spine. Just east of the first lane pair, about 920 top-level signals
+cross the spine (estimate). They are the issue word (about 124 bits with the
+per-lane counts), the pair registers' load data (about 204), the store
+messages (240), the scoreboard outputs (288), the scan chains (48) and the
+credits. M4 and M6 offer about 1,820 tracks over 50 um, so the cut uses about
+half of them before power straps and repeaters.
+
+6.2 Lane
+--------
+
+Each lane is about 110 x 90 um. Its eight SRAMs form a row along the lane's
+outer edge in four facing pairs. In each pair one macro is placed MY and the
+other R0, so that their signal pins, which lie on M4 along one 28 um edge of
+each macro, face a pin channel of about 10 um. The datapath lies between the
+bank row and the spine edge, with the boundary flops in a band along the
+spine edge. The signal pins are on M5 along the spine edge, and the clock pin
+is at the center of that edge.
+
+The lane's sizes derive as follows.
+
+=============================== ================================================ ==========
+Item                            Derivation                                       Basis
+=============================== ================================================ ==========
+Bank pair width 26.7 um         2 x 8.36 um + 10 um pin channel                  derived
+Bank row 106.9 um x 28 um       4 pairs, within the 110 um width                 derived
+Datapath depth about 62 um      90 um - 28 um bank row                           derived
+SRAM area 1,873 um2             8 x 8.36 um x 28.0 um, 19% of 9,900 um2          derived
+Cell area about 3,480 um2       24,000 cells at about 0.145 um2 each             estimate
+Utilization 54%                 (1,873 + 3,480) / 9,900                          estimate
+Spine edge pins 229             Issue 94, load 35, store 41, scoreboard 48,      derived
+                                scan 9, clock and reset 2
+Pin places about 1,145          110 um / 96 nm on M5 at two-track spacing        derived
+=============================== ================================================ ==========
+
+The bank row leaves only about 1.5 um at each end of the lane, so the pairs
+abut back to back. After scan insertion, tap cells, clock tree and repair, a
+lane of this outline is expected near 60% (estimate). The outline is
+therefore fixed at RTL freeze from the placed cell area at 54% utilization.
+
+Lanes route signals on M2 to M6. Their grid has M1 and M2 rails, M5 and M6
+straps, M5 straps across the SRAMs' M4 supply pins, and supply pins on M6.
+The top routes signals up to M7 and carries its mesh on M8 and M9, with vias
+through M7 to the lanes' M6 pins and to the spine's straps.
+
+7 Timing budgets
+================
+
+7.1 Corners and margins
+-----------------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, in the func and
+shift modes. The margins are listed below.
+
+=================================== =========================================
+Item                                Value
+=================================== =========================================
+Period (func)                       1,250 ps
+OCV derate                          5%, early and late, on cells and nets
+SRAM derate                         10% (typical-only timing view)
+Setup uncertainty                   40 ps
+Hold uncertainty                    10 ps
+=================================== =========================================
+
+7.2 Top-level ports
+-------------------
+
+The port budgets count from the mean clock arrival at the registers. The
+top's budgets and what they leave inside the cluster are listed below.
+
+=================== =========== =========== =====================================
+Interface           Input       Output      Left inside the cluster
+=================== =========== =========== =====================================
+Load and store      810 ps      810 ps      440 ps from pin to first flop, or
+                                            from clock to pin
+Operations in       500 ps      560 ps      750 ps in, 690 ps out
+Completions         none        560 ps      690 ps
+rst_n               500 ps      none        750 ps
+Ring                50%         50%         5 ns of the 10 ns ring period
+Scan                50%         50%         Half the period of the chain's clock
+=================== =========== =========== =====================================
+
+The load link leaves 1,250 - 810 = 440 ps from the west pin to the first
+flop. After the 40 ps uncertainty and the flop's setup, about 350 ps remain
+for the input buffer and the wire (estimate), so the load, store and
+operation ports are registered in the west end of the spine within 50 um of
+their pins. A load beat then crosses to the farthest lane pair, about 400 um
+away, in a cycle of its own. The store outputs leave the output FIFO's
+registers with the same 440 ps from clock to pin.
+
+``lsu_st_ready`` has the same 440 ps to reach the enables of the clock gates
+on the store output register and its skid entry. The clock gates sit beside
+the FIFO, and their own clock arrives ahead of the flops they gate, which
+shortens this path further. The setup slack of this path at SS is reported
+with every placed timing run of the top.
+
+7.3 Partition boundary
+----------------------
+
+Every path across a lane boundary runs flop to flop. As a first cut, each
+lane is constrained with the budgets listed below, on every port except the
+clock.
+
+============ ============ ============ ==========================================
+Direction    Max delay    Min delay    Share of the 1,250 ps cycle
+============ ============ ============ ==========================================
+Input        0.60 ns      -50 ps       Spine 600 ps, lane 650 ps
+Output       0.75 ns      -50 ps       Lane 500 ps, spine 750 ps
+============ ============ ============ ==========================================
+
+On a lane input, the spine's 600 ps covers the launching flop's clock to
+output and the wire from the issue register or the pair register. The lane's
+650 ps covers its input buffer, the band flop's setup and the 40 ps
+uncertainty, which is easy because the band flop sits at the pin. On a lane
+output, the lane's 500 ps covers the band flop's clock to output and its
+driver, and the spine's 750 ps covers the wire to the reorder window or the
+scoreboard at the west end, up to about 400 um from lanes 3 and 7, with the
+capturing flop's setup and the uncertainty. The spine therefore gets about
+the same time for its wire in both directions, because setup and uncertainty
+fall on the capturing side and clock to output on the launching side. The
+lane keeps a wide margin because it is frozen before the top is routed.
+
+The minimum delays of -50 ps cover a spine register clocked ahead of a lane
+register. Each port register may lie 30 ps from its own level's mean
+arrival, and the spine's mean is balanced to the lanes' within about 20 ps
+(estimate). Hold is then fixed on the data paths inside each partition.
+
+The budgets are revisited at the first placement of the top, from the
+measured wire delays.
+
+7.4 Internal paths
+------------------
+
+The internal paths that are fixed to one cycle are listed below.
+
+=================================== ==========================================
+Path                                Constraint
+=================================== ==========================================
+Chaining check                      Count register to issue register, about
+                                    15 gate levels (estimate)
+Lane to reorder window              Full cycle, flop to flop, no added register
+Credit to lane                      Full cycle, flop to flop, no added register
+West register to lane pair register One cycle for up to about 400 um
+SRAM read (L3)                      218 ps typical, 240 ps with the derate
+=================================== ==========================================
+
+8 Power
+=======
+
+Each SRAM macro is counted at 1.5 mW, the specification's figure. A lane's
+eight SRAMs are thus 12 mW and the cluster's 64 are 96 mW. The power of the
+logic comes from the activity of the testbench's workload run on the final
+netlist and is not estimated here.
+
+The static IR drop is limited to 3% per rail. The drops of the two levels
+add, since a lane's cells see the top's drop at the lane's M6 supply pins
+plus the lane's own drop below them. The limit is split as listed below.
+
+============ ======= ================ ===========================================
+Level        Share   At 0.7 V (TT)    Grid
+============ ======= ================ ===========================================
+vpu_lane     1.0%    7 mV             M1 and M2 rails, M5 and M6 straps, M6 pins
+agogo_vpu    2.0%    14 mV            M8 and M9 mesh, vias through M7
+Total        3.0%    21 mV
+============ ======= ================ ===========================================
+
+The lane gets the smaller share because its grid is short and dense over its
+SRAMs and datapath. The top's mesh carries the current of all eight lanes
+from its feed points, which model the bumps, not every strap.
+
+The top's IR check must load the mesh with the lanes' power, SRAMs included.
+Each lane is counted with the power of its own signed-off run, which holds
+its 12 mW of SRAM, drawn at the lane's M6 supply pins. The top's limits carry
+no entry for the lanes' power, so the top's sign-off configuration carries
+it.
+
+9 Test
+======
+
+The cluster has full scan. Every flop has a synchronous reset or none, so
+every flop can be a scan flop. An odb script swaps in SDFH scan flops and
+stitches the chains by location. SDFH has only a QN output,
+so the chains invert. The scan structure is listed below.
+
+=================================== ==========================================
+Item                                Value
+=================================== ==========================================
+Scan flop                           SDFHx1_ASAP7_75t_R and its drive variants
+Chain length                        At most about 1,000 flops
+Chains per lane                     4, all on ``clk``
+Chains in the spine                 3 on ``clk``, 1 on ``ring_clk``
+Top scan width                      4 x LANES + 4 (36 with eight lanes)
+Clock gates                         ICGx1_ASAP7_75t_R in ``vpu_clock_gate``,
+                                    SE on ``scan_en``
+Shift mode                          100 MHz on both clocks, ``scan_en`` at 1
+=================================== ==========================================
+
+A chain never mixes ``clk`` and ``ring_clk`` flops. Chains ``4L`` to
+``4L + 3`` pass through lane ``L``, and the last chain holds the
+``ring_clk`` flops. At 10 ns per shift, a chain of 1,000 flops loads in
+10 us.
+
+10 Sizing
+=========
+
+The planned size is 8 x 24,000 + 14,000 = 206,000 cells (estimate) and 64
+SRAM macros. The lane count moves the size most. ``LANES`` is a parameter of
+the top level only, 6 to 8, and is set at the first synthesis to the value
+whose total comes nearest 206,000 cells. The totals at the estimated sizes
+are listed below.
+
+======= ======================= ============ ===========
+LANES   Cells                   SRAMs        Scan width
+======= ======================= ============ ===========
+6       158,000 (estimate)      48           28
+7       182,000 (estimate)      56           32
+8       206,000 (estimate)      64           36
+======= ======================= ============ ===========
+
+With fewer than eight lanes, element ``i`` sits in lane ``i mod LANES``, the
+longest vector is ``32 x LANES`` elements, and a beat carries ``LANES``
+elements in its low positions. The floorplan figures in section 6 are for
+eight lanes.
