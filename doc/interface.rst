@@ -296,10 +296,12 @@ another of the same unit leaves no idle cycle between the two in any lane.
 
 An operation accepted while no other operation is in flight completes at
 most ``A + 24`` cycles after it was accepted, where ``A`` is the largest
-number of active elements in one lane. This holds for FMA, ALU and store
-operations (for a store while ``lsu_st_ready`` stays high) and for a load
-whose beats are all offered at once. A masked operation therefore takes
-time for its active elements only, not for ``vl``.
+number of active elements in one lane. This holds for FMA and ALU
+operations and for a load whose beats are all offered at once. A store
+sends one beat per cycle, so while ``lsu_st_ready`` stays high it completes
+within ``max(A, B) + 24`` cycles, where ``B`` is the number of beats that it
+sends. A masked operation therefore takes time for its active elements
+only, not for ``vl``.
 
 4 Load link
 ===========
@@ -401,8 +403,9 @@ cycles after it arrived.
 
 A packet is six valid words on consecutive cycles. The first valid word
 after an invalid word, or after a complete packet, is a header. A packet
-that is cut short by an invalid word is forwarded as it is and not
-executed. The words are listed below.
+that is cut short by an invalid word is not executed: a write does not take
+effect. The words before the cut leave as they would in a complete packet,
+because each word leaves before the station can see the cut. The words are listed below.
 
 ===== ================================================================
 Word  Contents
