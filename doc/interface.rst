@@ -10,13 +10,13 @@ Agogo-VPU interface datasheet
 ==========
 
 Agogo-VPU (top level ``agogo_vpu``) is a cluster of ``LANES`` FP32 vector
-lanes (6 to 8, built with 8). It accepts decoded vector operations from the
+lanes (6 to 8, built with 6). It accepts decoded vector operations from the
 vector sequencer, load beats from the load/store unit (LSU), returns store
 beats to the LSU and one completion per operation to the sequencer. A control
 ring on its own clock reads the cluster's status and counters.
 
 Element ``i`` of a vector lives in lane ``i mod LANES`` at lane element index
-``e = i / LANES``. A vector holds up to ``32 x LANES`` elements (256 with eight
+``e = i / LANES``. A vector holds up to ``32 x LANES`` elements (192 with six
 lanes). Each lane holds 32 vector registers ``v0`` to ``v31`` of 32 elements
 of 32 bits and eight mask registers ``m0`` to ``m7`` of 32 bits. Bit ``e`` of
 a lane's mask register belongs to lane element ``e``. Seen from outside, mask
@@ -62,6 +62,8 @@ The reset has the following effects.
   value. Every other register keeps its contents. After power-up their
   contents are undefined.
 - A ring access to a ``clk`` register during the reset ends with status 1.
+  A ring write that reaches the ``clk`` domain while ``rst_n`` is low is
+  dropped, so it never lands after the reset.
 
 The sequencer and the LSU are in the core reset domain. ``seq_op_ready`` and
 ``lsu_ld_ready`` are registered outputs, so they can still be high in the
@@ -478,13 +480,13 @@ The scan ports are listed below.
 Port            Dir  Width           Description
 =============== ==== =============== =============================================
 scan_en         in   1               1: every scan chain shifts
-scan_in         in   4 x LANES + 4   Chain inputs
-scan_out        out  4 x LANES + 4   Chain outputs
+scan_in         in   4 x LANES + 5   Chain inputs
+scan_out        out  4 x LANES + 5   Chain outputs
 =============== ==== =============== =============================================
 
 In functional mode ``scan_en`` is 0. Chains ``4L`` to ``4L+3`` pass through
-lane ``L``. The last four chains hold the spine's flops, chain
-``4 x LANES + 3`` those on ``ring_clk``. The scan flops invert, so a chain's
+lane ``L``. The last five chains hold the spine's flops, chain
+``4 x LANES + 4`` those on ``ring_clk``. The scan flops invert, so a chain's
 output is its input delayed by its length and inverted once for each flop.
 
 8 Partition boundary
@@ -550,7 +552,10 @@ or skipped. It reaches the element count when the operation is finished in
 this lane: for a load, also once all ``iss_beats`` entries have been taken
 from the load buffer; for a store, once its final message has been sent.
 ``sb_flags`` is the OR of the flags of the slot's elements done so far, and
-is cleared when a slot is captured. After reset, counts, phases and flags
+is cleared when a slot is captured. A lane whose element count is 0 shows
+its load done at once, so the spine also counts each lane's ``ld_credit``
+pulses and treats a load as complete only when every lane has taken all
+beats up to and including that load's. After reset, counts, phases and flags
 are zero.
 
 Each load beat gives every lane one ``ld_`` element, which enters the lane's

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module agogo_vpu #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -34,8 +34,8 @@ module agogo_vpu #(
     output logic [7:0]           ring_out_data,
 
     input  logic                 scan_en,
-    input  logic [4*LANES+3:0]   scan_in,
-    output logic [4*LANES+3:0]   scan_out
+    input  logic [4*LANES+4:0]   scan_in,
+    output logic [4*LANES+4:0]   scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -115,6 +115,7 @@ module agogo_vpu #(
     logic        head_write_md;
     logic [5:0]  head_quotient;
     logic [2:0]  head_remainder;
+    logic [5:0]  head_beats;
     logic        grant;
 
     vpu_op_port #(
@@ -148,6 +149,7 @@ module agogo_vpu #(
         .head_write_md  (head_write_md),
         .head_quotient  (head_quotient),
         .head_remainder (head_remainder),
+        .head_beats     (head_beats),
         .head_pop       (grant)
     );
 
@@ -163,12 +165,9 @@ module agogo_vpu #(
     logic [1:0]            alloc_slot;
     logic [1:0]            oldest_slot;
     logic [LANES-1:0][5:0] lane_count;
-    logic [5:0]            head_beats;
     logic [LANES-1:0]      load_taken;
     logic [1:0]            store_last_count;
     logic [8:0]            cmp_elements;
-
-    assign head_beats = head_quotient + 6'(head_remainder != 3'd0);
 
     vpu_issue #(
         .LANES (LANES)
@@ -385,7 +384,7 @@ module agogo_vpu #(
     // ------------------------------------------------------------------------
 
     // The spine's chains are stitched in layout.
-    assign scan_out[4*LANES+3:4*LANES] = 4'b0000;
+    assign scan_out[4*LANES+4:4*LANES] = 5'b00000;
 
     // ------------------------------------------------------------------------
     // Lanes

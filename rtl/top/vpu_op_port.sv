@@ -35,6 +35,7 @@ module vpu_op_port #(
     output logic        head_write_md,
     output logic [5:0]  head_quotient,
     output logic [2:0]  head_remainder,
+    output logic [5:0]  head_beats,
     input  logic        head_pop
 );
 
@@ -222,5 +223,7 @@ module vpu_op_port #(
             head_write_md,
             head_quotient,
             head_remainder} = head;
+
+    assign head_beats = head_quotient + {5'd0, head_remainder != 3'd0};
 
 endmodule

@@ -126,36 +126,20 @@ module vpu_scoreboard #(
     // A lane with no element of a load reports its count of zero at once, so
     // the lanes' load buffer credits decide when such a lane has taken the
     // load's beats. Each load records the running beat total that ends it.
-    logic [LANES-1:0][7:0]      beats_taken;
-    logic [3:0][LANES-1:0][7:0] beats_left;
-    logic [3:0][LANES-1:0]      beats_waiting;
-    logic                       grant_load;
+    logic [LANES-1:0][7:0] beats_taken;
+    logic                  grant_load;
 
     assign grant_load = grant & ~head_illegal & (head_unit == UNIT_LOAD);
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            for (int lane = 0; lane < LANES; lane++)
-                beats_left[s][lane] = beats_end[s] - beats_taken[lane];
-        end
-    end
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            beats_issued  <= 8'd0;
-            beats_taken   <= '0;
-            beats_waiting <= '0;
+            beats_issued <= 8'd0;
+            beats_taken  <= '0;
         end else begin
             if (grant_load)
                 beats_issued <= beats_issued + 8'(head_beats);
             for (int lane = 0; lane < LANES; lane++)
-                beats_taken[lane] <= beats_taken[lane] + 8'(load_taken[lane]);
-            for (int s = 0; s < 4; s++) begin
-                for (int lane = 0; lane < LANES; lane++) begin
-                    beats_waiting[s][lane] <= slot_busy[s] & (slot_unit[s] == UNIT_LOAD) & ~slot_illegal[s]
-                                            & ~beats_left[s][lane][7] & (beats_left[s][lane] != 8'd0);
-                end
-            end
+                beats_taken[lane] <= beats_taken[lane] + {7'd0, load_taken[lane]};
         end
     end
 
@@ -165,17 +149,43 @@ module vpu_scoreboard #(
 
     // A lane's count only counts once the lane echoes the slot's phase, so a
     // reused slot never looks complete on its previous operation's counts.
-    logic [3:0][LANES-1:0] lane_done;
+    logic [3:0][4:0] slot_flags;
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                lane_done[s][lane] = (done_count[lane][s] == target[s][lane])
-                                   & (done_phase[lane][s] == slot_phase[s])
-                                   & ~beats_waiting[s][lane];
+    for (genvar s = 0; s < 4; s++) begin : g_check
+        logic             slot_load;
+        logic [LANES-1:0] lane_done;
+        logic [LANES-1:0]      beats_waiting;
+        logic [LANES-1:0][4:0] lane_flags;
+        logic [4:0]            flags_or;
+
+        assign slot_load = slot_busy[s] & (slot_unit[s] == UNIT_LOAD) & ~slot_illegal[s];
+
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+            logic [7:0] beats_left;
+
+            assign beats_left = beats_end[s] - beats_taken[lane];
+
+            always_ff @(posedge clk) begin
+                if (!rst_n)
+                    beats_waiting[lane] <= 1'b0;
+                else
+                    beats_waiting[lane] <= slot_load & ~beats_left[7] & (beats_left != 8'd0);
             end
-            slot_complete[s] = slot_illegal[s] | (&lane_done[s]);
+
+            assign lane_done[lane]  = (done_count[lane][s] == target[s][lane])
+                                    & (done_phase[lane][s] == slot_phase[s])
+                                    & ~beats_waiting[lane];
+            assign lane_flags[lane] = done_flags[lane][s];
         end
+
+        always_comb begin
+            flags_or = 5'b00000;
+            for (int lane = 0; lane < LANES; lane++)
+                flags_or = flags_or | lane_flags[lane];
+        end
+
+        assign slot_complete[s] = slot_illegal[s] | (&lane_done);
+        assign slot_flags[s]    = flags_or;
     end
 
     // ------------------------------------------------------------------------
@@ -193,11 +203,7 @@ module vpu_scoreboard #(
                               & slot_complete[oldest_slot]
                               & (~oldest_is_store | store_beat_waiting);
 
-    always_comb begin
-        oldest_flags = 5'b00000;
-        for (int lane = 0; lane < LANES; lane++)
-            oldest_flags = oldest_flags | done_flags[lane][oldest_slot];
-    end
+    assign oldest_flags = slot_flags[oldest_slot];
 
     always_ff @(posedge clk) begin
         if (!rst_n)
