@@ -542,7 +542,9 @@ scan_out         out  4     Chain outputs
 -------------------------
 
 The spine issues at most one operation per cycle, at most two per unit
-in flight, and reissues a slot only after its operation has completed. The
+in flight, and reissues a slot only after its operation has completed. An
+operation counts as in flight until it retires, and operations retire in
+issue order. The
 lane therefore never refuses an issue. For mask operations the mask sources
 are ``vs1[2:0]`` and ``vs2[2:0]``, and ``iss_dep_valid`` bits 0 and 1 name
 their producers.

@@ -672,8 +672,8 @@ Item                                Value
 Scan flop                           SDFHx1_ASAP7_75t_R and its drive variants
 Chain length                        At most about 1,000 flops
 Chains per lane                     4, all on ``clk``
-Chains in the spine                 3 on ``clk``, 1 on ``ring_clk``
-Top scan width                      4 x LANES + 4 (36 with eight lanes)
+Chains in the spine                 4 on ``clk``, 1 on ``ring_clk``
+Top scan width                      4 x LANES + 5 (29 with six lanes)
 Clock gates                         ICGx1_ASAP7_75t_R in ``vpu_clock_gate``,
                                     SE on ``scan_en``
 Shift mode                          100 MHz on both clocks, ``scan_en`` at 1
@@ -681,7 +681,8 @@ Shift mode                          100 MHz on both clocks, ``scan_en`` at 1
 
 A chain never mixes ``clk`` and ``ring_clk`` flops. Chains ``4L`` to
 ``4L + 3`` pass through lane ``L``, and the last chain holds the
-``ring_clk`` flops. At 10 ns per shift, a chain of 1,000 flops loads in
+``ring_clk`` flops. The spine has about 3,500 flops with six lanes (first
+synthesis), so four ``clk`` chains keep each under about 900. At 10 ns per shift, a chain of 1,000 flops loads in
 10 us.
 
 10 Sizing
@@ -690,18 +691,22 @@ A chain never mixes ``clk`` and ``ring_clk`` flops. Chains ``4L`` to
 The planned size is 8 x 24,000 + 14,000 = 206,000 cells (estimate) and 64
 SRAM macros. The lane count moves the size most. ``LANES`` is a parameter of
 the top level only, 6 to 8, and is set at the first synthesis to the value
-whose total comes nearest 206,000 cells. The totals at the estimated sizes
-are listed below.
+whose total comes nearest 206,000 cells.
+
+The first synthesis (run record "first synthesis and LANES") gave 30,520
+cells per lane and 11,169, 12,203 and 13,163 cells at the top with six, seven
+and eight lanes. The totals are listed below.
 
 ======= ======================= ============ ===========
-LANES   Cells                   SRAMs        Scan width
+LANES   Cells (first synthesis) SRAMs        Scan width
 ======= ======================= ============ ===========
-6       158,000 (estimate)      48           28
-7       182,000 (estimate)      56           32
-8       206,000 (estimate)      64           36
+6       194,289                 48           29
+7       225,843                 56           33
+8       257,323                 64           37
 ======= ======================= ============ ===========
 
-With fewer than eight lanes, element ``i`` sits in lane ``i mod LANES``, the
-longest vector is ``32 x LANES`` elements, and a beat carries ``LANES``
-elements in its low positions. The floorplan figures in section 6 are for
-eight lanes.
+``LANES`` is therefore 6. The corrected estimate of the cluster is about
+194,000 synthesized cells and 48 SRAM macros. Element ``i`` sits in lane
+``i mod LANES``, the longest vector is 192 elements, and a beat carries six
+elements in its low positions. The floorplan keeps two rows, of three lanes
+each.

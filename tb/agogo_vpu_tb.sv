@@ -10,8 +10,9 @@ module agogo_vpu_tb;
     // Constants
     // ========================================================================
 
-    localparam int LANES            = 8;
-    localparam int SCAN_CHAINS      = 4 * LANES + 4;
+    localparam int LANES            = 6;
+    localparam int VLMAX            = 32 * LANES;
+    localparam int SCAN_CHAINS      = 4 * LANES + 5;
     localparam int RECORD_BITS      = 280;
     localparam int PROGRAM_DEPTH    = 1 << 16;
     localparam int HANG_CYCLES      = 5000;
@@ -30,6 +31,7 @@ module agogo_vpu_tb;
     localparam logic [7:0] KIND_STALL   = 8'h09;
     localparam logic [7:0] KIND_MEASURE = 8'h0A;
     localparam logic [7:0] KIND_DELAY   = 8'h0B;
+    localparam logic [7:0] KIND_CHAINED = 8'h0C;
     localparam logic [7:0] KIND_END     = 8'hFF;
 
     localparam int TRIGGER_NONE       = 0;
@@ -166,6 +168,16 @@ module agogo_vpu_tb;
     int          bound_limit = 0;
     longint      bound_op_number = 0;
     longint      bound_accept_cycle = 0;
+
+    // chaining: a store beat that must leave before its producer completes
+    bit          chain_armed = 1'b0;
+    bit          chain_waiting_store = 1'b0;
+    int          chain_ordinal = 0;
+    longint      chain_producer = 0;
+    longint      chain_beat = 0;
+    bit          chain_producer_done = 1'b0;
+    longint      chain_producer_cycle = 0;
+    longint      chains_checked = 0;
 
     // throughput window
     bit          measure_active = 1'b0;
@@ -358,6 +370,11 @@ module agogo_vpu_tb;
                 fail($sformatf("completion %0d flags %02h, expected %02h (op %024h)",
                                completions, seq_cmp_flags, expected, op_word));
 
+            if (chain_armed && completions == chain_producer) begin
+                chain_producer_done = 1'b1;
+                chain_producer_cycle = cycle;
+            end
+
             model_op_count = model_op_count + 1;
             model_flags = model_flags | (seq_cmp_flags & 8'h3f);
             if (!seq_cmp_flags[5])
@@ -449,6 +466,13 @@ module agogo_vpu_tb;
                 fail($sformatf("store beat %0d: index %0d mask %02h last %0d data %064h, expected index %0d mask %02h last %0d data %064h",
                                store_beats, lsu_st_index, lsu_st_mask, lsu_st_last, lsu_st_data & data_mask,
                                expected[268:264], expected[263:256], expected[269], expected[255:0] & data_mask));
+            if (chain_armed && !chain_waiting_store && store_beats == chain_beat) begin
+                chain_armed = 1'b0;
+                chains_checked = chains_checked + 1;
+                if (chain_producer_done && chain_producer_cycle < cycle)
+                    fail($sformatf("store beat %0d left %0d cycles after its producer (operation %0d) completed",
+                                   store_beats, cycle - chain_producer_cycle, chain_producer));
+            end
         end
 
         #(DRIVE_SKEW_NS);
@@ -557,6 +581,8 @@ module agogo_vpu_tb;
         bound_active = 1'b0;
         measure_active = 1'b0;
         store_pending_prev = 1'b0;
+        chain_armed = 1'b0;
+        chain_waiting_store = 1'b0;
     endtask
 
     // rst_n falls in a cycle where the chosen handshake is presented, so the DUT samples it
@@ -643,7 +669,22 @@ module agogo_vpu_tb;
                 KIND_OP:      op_queue.push_back(payload[95:0]);
                 KIND_LOAD:    load_queue.push_back(payload[263:0]);
                 KIND_CMP:     completion_queue.push_back(payload[7:0]);
-                KIND_STORE:   store_queue.push_back(payload[269:0]);
+                KIND_STORE: begin
+                    store_queue.push_back(payload[269:0]);
+                    if (chain_waiting_store) begin
+                        chain_waiting_store = 1'b0;
+                        chain_beat = store_beats + longint'(store_queue.size()) + longint'(chain_ordinal);
+                    end
+                end
+                // the last operation pushed is a producer, and the given beat of the
+                // next store must be transferred no later than the producer's completion
+                KIND_CHAINED: begin
+                    chain_armed = 1'b1;
+                    chain_waiting_store = 1'b1;
+                    chain_ordinal = int'(payload[15:0]);
+                    chain_producer = completions + longint'(accepted_queue.size()) + longint'(op_queue.size());
+                    chain_producer_done = 1'b0;
+                end
                 KIND_IDLE:    wait_idle();
                 KIND_DELAY:   wait_cycles(int'(payload[31:0]));
                 KIND_STALL: begin
@@ -854,8 +895,8 @@ module agogo_vpu_tb;
     // vmv.vx, an overflowing vfmul.vf, an sNaN add and a rejected operation
     task automatic ring_core_traffic(int variant);
         logic [8:0] vl;
-        vl = 9'((17 + 40 * variant) % 256);
-        op_queue.push_back(make_op(8'h2B, 5'd1, 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'd256, 32'h7F00_0000));
+        vl = 9'((17 + 40 * variant) % VLMAX);
+        op_queue.push_back(make_op(8'h2B, 5'd1, 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(VLMAX), 32'h7F00_0000));
         completion_queue.push_back(8'h00);
         op_queue.push_back(make_op(8'h16, 5'd2, 5'd1, 5'd0, 5'd0, 3'd0, 1'b0, vl, 32'h4080_0000));
         completion_queue.push_back(vl == 0 ? 8'h00 : 8'h05);
@@ -867,7 +908,7 @@ module agogo_vpu_tb;
 
     task automatic ring_vmv_traffic(int count);
         for (int i = 0; i < count; i++) begin
-            op_queue.push_back(make_op(8'h2B, 5'(i % 32), 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(i * 37 % 257), 32'(i)));
+            op_queue.push_back(make_op(8'h2B, 5'(i % 32), 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(i * 37 % (VLMAX + 1)), 32'(i)));
             completion_queue.push_back(8'h00);
         end
     endtask
@@ -1402,8 +1443,10 @@ module agogo_vpu_tb;
 
         $display("ops accepted %0d, completions %0d, load beats %0d, store beats %0d",
                  ops_accepted, completions, load_beats, store_beats);
-        $display("resets %0d, reset triggers hit %0d, finish-time bounds checked %0d, stalled store beats checked %0d",
-                 resets_done, triggers_hit, bounds_checked, stability_checks);
+        $display("resets %0d, reset triggers hit %0d, finish-time bounds checked %0d, stalled store beats checked %0d, chained stores checked %0d",
+                 resets_done, triggers_hit, bounds_checked, stability_checks, chains_checked);
+        if (chain_armed)
+            fail("a chained store beat was never transferred");
         if (measure_done) begin
             $display("FIGURE dense_elements_per_lane_cycle %0.4f", dense_figure);
             if (dense_figure < 1.0)

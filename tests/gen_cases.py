@@ -34,6 +34,7 @@ KIND_BOUND   = 0x08
 KIND_STALL   = 0x09
 KIND_MEASURE = 0x0A
 KIND_DELAY   = 0x0B
+KIND_CHAINED = 0x0C
 KIND_END     = 0xFF
 
 TRIGGER_NONE       = 0
@@ -48,9 +49,11 @@ STORE_READY_TOGGLE    = 2
 STORE_READY_TWO_CYCLE = 3
 STORE_READY_SPARSE    = 4
 
-LANES        = 8
-VLMAX        = 32 * LANES
-FINISH_SLACK = 24
+LANES          = 6
+VLMAX          = 32 * LANES
+PARTIAL_LENGTH = VLMAX * 25 // 32
+SHORT_LENGTHS  = sorted({1, LANES - 1, LANES, LANES + 1, 7, 8, 9, 13})
+FINISH_SLACK   = 24
 CASES_DIR    = os.path.join(ROOT, "tests", "cases")
 
 FMA_OPCODES     = list(range(0x10, 0x1A))
@@ -105,6 +108,58 @@ def random_word(rng):
 
 def random_value(rng):
     return random_float(rng) if rng.random() < 0.6 else random_word(rng)
+
+
+def pack_float(sign, exponent, mantissa):
+    return sign << 31 | exponent << 23 | (mantissa & 0x7FFFFF)
+
+
+def cancelling_operands(rng, position, base=None):
+    """a, b and c for a x b + c whose exact sum has its leading one at the given
+    bit of the FMA's 77-bit sum, where the product's 48 bits sit in bits 50:3.
+    base: biased exponent of bit 76, which moves the result into the subnormal
+    range so that the exponent limit caps the normalizing shift."""
+    if base is None:
+        exponent_a = rng.randint(110, 140)
+        exponent_b = rng.randint(110, 140)
+    else:
+        exponent_a = rng.randint(30, 70)
+        exponent_b = base + 100 - exponent_a
+    sign = rng.getrandbits(1)
+    if position > 50:
+        # the addend holds the leading one and a smaller product is subtracted
+        mantissa_a = 1 << 23 | rng.getrandbits(20)
+        mantissa_b = 1 << 23 | rng.getrandbits(20)
+        a = pack_float(sign, exponent_a, mantissa_a)
+        b = pack_float(rng.getrandbits(1), exponent_b, mantissa_b)
+        exponent_c = position - 176 + exponent_a + exponent_b
+        c = pack_float(sign ^ (b >> 31) ^ 1, exponent_c, 3 << 22 | rng.getrandbits(22))
+        return a, b, c
+    if position <= 25:
+        # (1 + x)(1 + y) = 1 + x + y + xy, and c takes away all but xy
+        while True:
+            x = rng.getrandbits(position // 2 + 1) | 1
+            y = rng.getrandbits(max(1, position - x.bit_length() + 2)) | 1
+            if (x * y).bit_length() == position - 2 and x + y < 1 << 23:
+                break
+        mantissa_a = 1 << 23 | x
+        mantissa_b = 1 << 23 | y
+        kept = mantissa_a * mantissa_b - x * y
+    else:
+        # c takes away the product's bits above the position
+        while True:
+            mantissa_a = 1 << 23 | rng.getrandbits(23)
+            mantissa_b = 1 << 23 | rng.getrandbits(23)
+            product = mantissa_a * mantissa_b
+            rest = product & ((1 << (position - 2)) - 1)
+            if rest >> (position - 3) and product.bit_length() - (position - 2) <= 24:
+                break
+        kept = product - rest
+    a = pack_float(sign, exponent_a, mantissa_a)
+    b = pack_float(rng.getrandbits(1), exponent_b, mantissa_b)
+    value = fp32.to_fraction(a) * fp32.to_fraction(b) * kept / (mantissa_a * mantissa_b)
+    c = fp32.from_fraction(-value)
+    return a, b, c[0] if isinstance(c, tuple) else c
 
 
 # ============================================================================
@@ -204,14 +259,14 @@ class Case:
     # ------------------------------------------------------------------------
 
     def load_beats(self, values, vl, present=None):
-        """Beats for a load of vl elements; positions at or beyond vl carry noise."""
+        """Beats for a load of vl elements; positions at or beyond vl or LANES carry noise."""
         beats = []
         for k in range(cluster.beat_count(vl, LANES)):
             data = 0
             mask = 0
-            for j in range(LANES):
+            for j in range(8):
                 index = k * LANES + j
-                if index < vl:
+                if j < LANES and index < vl:
                     value = values[index]
                     bit = 1 if present is None else (present >> index) & 1
                 else:
@@ -247,6 +302,28 @@ class Case:
         if not completion.flags & cluster.FLAG_ILLEGAL:
             self.touched_vectors.add(vd)
         return completion
+
+    def load_holding_last(self, vd, values, vl=VLMAX):
+        """vle whose final beat is held back; returns that beat for send_beat."""
+        beats = self.load_beats(values, vl)
+        for data, mask in beats:
+            self.model.push_load_beat(data, mask)
+        for data, mask in beats[:-1]:
+            self.emit(KIND_LOAD, mask << 256 | data)
+        word = cluster.encode_op(cluster.VLE, vd=vd, vl=vl)
+        self.emit(KIND_OP, word)
+        self.expect(self.model.execute(word))
+        self.touched_vectors.add(vd)
+        return beats[-1]
+
+    def send_beat(self, beat, delay):
+        self.delay(delay)
+        data, mask = beat
+        self.emit(KIND_LOAD, mask << 256 | data)
+
+    def chained(self, ordinal):
+        """Beat number ordinal of the next store must leave before the last operation completes."""
+        self.emit(KIND_CHAINED, ordinal)
 
     def store(self, vs3, vl=VLMAX, masked=0, vm=0):
         return self.op(cluster.VSE, vs3=vs3, vl=vl, masked=masked, vm=vm)
@@ -334,7 +411,7 @@ def random_vl(rng):
     if choice < 0.45:
         return VLMAX
     if choice < 0.55:
-        return rng.choice([0, 1, 7, 8, 9, 13, 255])
+        return rng.choice(SHORT_LENGTHS + [0, VLMAX - 1])
     return rng.randint(1, VLMAX)
 
 
@@ -489,6 +566,24 @@ def test_ops():
         case.op(opcode, vd=5, vs1=5, vs2=5, vl=rng.randint(1, VLMAX))
         case.store(18, masked=1, vm=5)
 
+    # every normalizing shift and exponent limit in every lane, 96 cases per lane
+    positions = list(range(3, 77))
+    bases = [1 + k * 76 // 21 for k in range(22)]
+    for round_, opcode in enumerate((cluster.VFMADD_VV, cluster.VFNMADD_VV, cluster.VFMSUB_VV)):
+        operands = []
+        for index in range(VLMAX):
+            lane = index % LANES
+            number = (round_ * 32 + index // LANES + 7 * lane) % 96
+            if number < len(positions):
+                a, b, c = cancelling_operands(rng, positions[number])
+            else:
+                a, b, c = cancelling_operands(rng, rng.randint(3, 50), bases[number - len(positions)])
+            operands.append((a, b, c ^ (0x80000000 if opcode == cluster.VFMSUB_VV else 0)))
+        for register, column in ((1, 0), (2, 1), (3, 2)):
+            case.load(register, [operand[column] for operand in operands])
+        case.op(opcode, vd=10, vs1=1, vs2=2, vs3=3)
+        case.store(10)
+
     # loads and stores, masked and with partial present bits
     for vl in (VLMAX, 100, 1):
         case.load(20, case.random_vector(), vl=vl, present=rng.getrandbits(VLMAX))
@@ -529,7 +624,7 @@ def test_chain():
     case.dump(vectors=[24, 25, 26, 27], masks=[])
 
     # DR-3: consumer longer than its producer
-    for producer_vl in (0, 1, 8, 13, 255):
+    for producer_vl in (0, 1, 8, 13, VLMAX - 1):
         case.op(cluster.VMV_VX, vd=1, vl=producer_vl, scalar=random_float(rng))
         case.op(cluster.VFMADD_VV, vd=2, vs1=1, vs2=3, vs3=4, vl=VLMAX)
         case.op(cluster.VADD_VV, vd=10, vs1=2, vs2=1, vl=VLMAX)
@@ -571,6 +666,89 @@ def test_chain():
         case.store(4)
         case.idle()
 
+    # A consumer reads each element once it is written, so a store that chains on
+    # a load, directly or through an FMA or ALU operation, sends its beats up to the
+    # lanes' second-last element before the load's final beat arrives.
+    for vl in (VLMAX, VLMAX - 1, VLMAX - LANES + 1, 9 * LANES + 3):
+        ordinal = vl // LANES - 2
+        for path in range(3):
+            final_beat = case.load_holding_last(20, case.random_vector("float"), vl=vl)
+            case.chained(ordinal)
+            if path == 0:
+                case.store(20, vl=vl)
+            elif path == 1:
+                case.op(cluster.VFMUL_VV, vd=21, vs1=20, vs2=6, vl=vl)
+                case.store(21, vl=vl)
+            else:
+                case.op(cluster.VXOR_VV, vd=21, vs1=7, vs2=20, vl=vl)
+                case.store(21, vl=vl)
+            case.send_beat(final_beat, 60)
+            case.idle()
+
+    # Masked operations right behind the compare that writes their mask. The old
+    # mask is the complement of the new one, so a bit read early shows.
+    case.load(23, case.random_vector("float"))
+    case.load(24, case.random_vector("float"))
+    case.idle()
+    for round_, consume in enumerate([
+        lambda: case.op(cluster.VFMADD_VV, vd=25, vs1=3, vs2=4, vs3=5, vm=1, masked=1),
+        lambda: case.store(6, masked=1, vm=1),
+        lambda: case.load(26, case.random_vector(), masked=1, vm=1, early=30),
+        lambda: case.op(cluster.VFMUL_VF, vd=27, vs1=6, vm=1, masked=1, scalar=fp32.ONE),
+    ] * 2):
+        fresh = [0x00000000 if rng.random() < 0.5 else 0x40000000 for _ in range(VLMAX)]
+        new_bits = sum(1 << i for i, value in enumerate(fresh) if value == 0)
+        case.set_mask(1, ~new_bits & ((1 << VLMAX) - 1), scratch=30)
+        case.load(22, fresh)
+        case.idle()
+        case.op(cluster.VMFLT_VF, vd=1, vs1=22, scalar=fp32.ONE)
+        consume()
+        case.idle()
+    case.dump(vectors=[25, 26, 27], masks=[])
+
+    # Masked ALU and FMA operations whose last active element is followed by mask
+    # bits still being written, so each ends on an end token; element 0 is often
+    # inactive and the destination is also a source.
+    for round_ in range(8):
+        last = [rng.randint(8, 30) for _ in range(LANES)]
+        pattern = [0x40000000] * VLMAX
+        for index in range(VLMAX):
+            lane, element = index % LANES, index // LANES
+            if element <= last[lane] and (element == last[lane] or rng.random() < 0.5):
+                pattern[index] = 0x00000000
+            if element == 0 and (lane + round_) % 2:
+                pattern[index] = 0x40000000
+        case.load(22, pattern)
+        case.idle()
+        case.op(cluster.VMFLT_VF, vd=2, vs1=22, scalar=fp32.ONE)
+        if round_ % 2:
+            case.op(cluster.VADD_VV, vd=28, vs1=28, vs2=7, vm=2, masked=1)
+        else:
+            case.op(cluster.VFMADD_VV, vd=28, vs1=28, vs2=22, vs3=28, vm=2, masked=1)
+        case.store(28)
+        case.op(cluster.VMSLT_VV, vd=3, vs1=22, vs2=28, vm=2, masked=1)
+        case.op(cluster.VMXOR_MM, vd=4, vs1=3, vs2=4, vm=2, masked=1)
+        case.store(29, masked=1, vm=4)
+        case.idle()
+
+    # Six readers of one bank (FMA vs1 to vs3, ALU vs1 and vs2, store vs3) while
+    # one of them chains on a slow load: its reads must still come within the
+    # chaining bound.
+    case.stall(load_idle=60)
+    for bank in range(8):
+        for chained in range(6):
+            r0, r1, r2, r3 = bank, bank + 8, bank + 16, bank + 24
+            sources = [r0, r1, r2, r0, r1, r2]
+            sources[chained] = r3
+            target_fma = (bank + 1) % 8 + 8 * rng.randrange(4)
+            target_alu = (bank + 2) % 8 + 8 * rng.randrange(4)
+            case.load(r3, case.random_vector("float"))
+            case.op(cluster.VFMADD_VV, vd=target_fma, vs1=sources[0], vs2=sources[1], vs3=sources[2])
+            case.op(cluster.VADD_VV, vd=target_alu, vs1=sources[3], vs2=sources[4])
+            case.store(sources[5])
+            case.idle()
+    case.stall()
+
     # chained pairs of every unit against every unit
     producers = [
         lambda d: case.op(cluster.VFMUL_VV, vd=d, vs1=3, vs2=4),
@@ -601,7 +779,7 @@ def test_beats():
     rng = case.rng
     case.stall()
     case.init_registers()
-    lengths = [1, 7, 8, 9, 13, 255, 256, 0]
+    lengths = SHORT_LENGTHS + [VLMAX - 1, VLMAX, 0]
 
     for vl in lengths:
         case.load(10, case.random_vector(), vl=vl)
@@ -613,10 +791,10 @@ def test_beats():
         case.store(12, vl=vl, masked=1, vm=rng.randrange(8))
     case.idle()
 
-    # load vl 1 then vl 256 with every beat sent early, and runs of short loads
+    # load vl 1 then a full load with every beat sent early, and runs of short loads
     case.load(13, case.random_vector(), vl=1, early=0)
     case.load(14, case.random_vector(), vl=VLMAX, early=60)
-    for vl in (1, 9, 13, 7, 255, 8, 1, 1):
+    for vl in (1, 9, 13, 7, VLMAX - 1, 8, 1, 1):
         case.load(15 + (vl % 3), case.random_vector(), vl=vl)
     case.idle()
 
@@ -639,12 +817,12 @@ def test_beats():
                 per_lane.append(rng.sample(range(32), count))
             case.set_mask(2, case.lane_mask(per_lane), scratch=30)
             case.store(rng.randrange(20), masked=1, vm=2)
-            case.store(rng.randrange(20), vl=rng.choice([13, 200, 255]), masked=1, vm=2)
+            case.store(rng.randrange(20), vl=rng.choice([13, PARTIAL_LENGTH, VLMAX - 1]), masked=1, vm=2)
             case.load(20, case.random_vector(), masked=1, vm=2)
             case.store(20)
 
     # present bits and noise beyond vl
-    for vl in (9, 13, 255):
+    for vl in (9, 13, VLMAX - 1):
         case.load(21, case.random_vector(), vl=vl, present=rng.getrandbits(VLMAX))
         case.store(21)
     case.closing_check(vectors=list(range(32)), masks=[1, 2])
@@ -787,11 +965,11 @@ def test_masked():
         ("one per lane, spread", lambda: case.lane_mask([[lane * 4] for lane in range(LANES)])),
         ("four per lane, aligned", lambda: case.lane_mask([[2, 11, 12, 30] for lane in range(LANES)])),
         ("random", lambda: rng.getrandbits(VLMAX)),
-        ("full lane", lambda: case.lane_mask([range(32) if lane == 6 else [] for lane in range(LANES)])),
+        ("full lane", lambda: case.lane_mask([range(32) if lane == LANES - 1 else [] for lane in range(LANES)])),
     ]
     for name, pattern in patterns:
         case.set_mask(1, pattern(), scratch=30)
-        for vl in (VLMAX, 200):
+        for vl in (VLMAX, PARTIAL_LENGTH):
             timed(lambda: case.op(cluster.VFMADD_VV, vd=10, vs1=1, vs2=2, vs3=3, vm=1, masked=1, vl=vl), vl, 1, 1)
             timed(lambda: case.op(cluster.VADD_VV, vd=11, vs1=4, vs2=5, vm=1, masked=1, vl=vl), vl, 1, 1)
             timed(lambda: case.store(6, masked=1, vm=1, vl=vl), vl, 1, 1, store=True)

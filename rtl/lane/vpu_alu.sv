@@ -18,15 +18,45 @@ module vpu_alu (
     // ========================================================================
 
     logic        subtract;
-    logic [32:0] sum;
+    logic [31:0] addend;
+    logic [31:0] propagate;
+    logic [31:0] generate_bit;
+    logic [31:0] group_generate [6];
+    logic [31:0] group_propagate [6];
+    logic [32:0] carry;
+    logic [31:0] sum;
     logic        less_unsigned;
     logic        less_signed;
     logic        equal;
 
-    assign subtract = (operation != 8'h20) && (operation != 8'h2A);
-    assign sum      = {1'b0, operand_a} + {1'b0, operand_b ^ {32{subtract}}} + {32'd0, subtract};
+    assign subtract     = (operation != 8'h20) && (operation != 8'h2A);
+    assign addend       = operand_b ^ {32{subtract}};
+    assign propagate    = operand_a ^ addend;
+    assign generate_bit = operand_a & addend;
 
-    assign less_unsigned = ~sum[32];
+    // Kogge-Stone carry tree with the carry-in folded into bit 0
+    assign group_generate[0]  = {generate_bit[31:1], generate_bit[0] | (propagate[0] & subtract)};
+    assign group_propagate[0] = propagate;
+
+    for (genvar level = 0; level < 5; level++) begin : g_tree
+        localparam int SPAN = 1 << level;
+        for (genvar i = 0; i < 32; i++) begin : g_bit
+            if (i >= SPAN) begin : g_merge
+                assign group_generate[level+1][i]  = group_generate[level][i]
+                                                   | (group_propagate[level][i] & group_generate[level][i-SPAN]);
+                assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][i-SPAN];
+            end else begin : g_pass
+                assign group_generate[level+1][i]  = group_generate[level][i];
+                assign group_propagate[level+1][i] = group_propagate[level][i];
+            end
+        end
+    end
+
+    assign carry = {group_generate[5], subtract};
+    assign sum   = propagate ^ carry[31:0];
+
+    // carry[31] compares the low 31 bits, which is the FP magnitude compare
+    assign less_unsigned = ~carry[32];
     assign less_signed   = (operand_a[31] != operand_b[31]) ? operand_a[31] : sum[31];
     assign equal         = (operand_a == operand_b);
 
@@ -63,7 +93,7 @@ module vpu_alu (
     assign b_signaling = b_nan & ~operand_b[22];
     assign both_zero   = ~(|operand_a[30:0]) & ~(|operand_b[30:0]);
 
-    assign magnitude_less = operand_a[30:0] < operand_b[30:0];
+    assign magnitude_less = ~carry[31];
 
     assign float_equal = ~a_nan & ~b_nan & (equal | both_zero);
 
@@ -85,7 +115,7 @@ module vpu_alu (
 
     always_comb begin
         case (operation)
-            8'h20, 8'h21, 8'h2A: result = sum[31:0];
+            8'h20, 8'h21, 8'h2A: result = sum;
             8'h22:               result = operand_a & operand_b;
             8'h23:               result = operand_a | operand_b;
             8'h24:               result = operand_a ^ operand_b;

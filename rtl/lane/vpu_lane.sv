@@ -185,10 +185,11 @@ module vpu_lane (
     localparam int PORT_ALU_EMPTY  = 3;
     localparam int PORT_LOAD       = 4;
     localparam int PORT_STORE      = 5;
+    localparam int PORT_ALU_MASK   = 6;
 
-    logic [5:0]       update_valid;
-    logic [5:0][1:0]  update_slot;
-    logic [5:0][5:0]  update_value;
+    logic [6:0]       update_valid;
+    logic [6:0][1:0]  update_slot;
+    logic [6:0][5:0]  update_value;
     logic [1:0]       flags_valid;
     logic [1:0][1:0]  flags_slot;
     logic [1:0][4:0]  flags_in;
@@ -198,7 +199,7 @@ module vpu_lane (
     logic [7:0][31:0] mask_regs;
 
     vpu_lane_scoreboard #(
-        .PORTS (6)
+        .PORTS (7)
     ) u_scoreboard (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -366,7 +367,6 @@ module vpu_lane (
     logic [5:0]        reader_request;
     logic [5:0][2:0]   reader_bank;
     logic [5:0][5:0]   reader_address;
-    logic [5:0]        reader_blocked;
     logic [5:0]        reader_grant;
 
     assign reader_request = {request[PIPE_STORE][2], request[PIPE_ALU][1:0], request[PIPE_FMA]};
@@ -384,11 +384,11 @@ module vpu_lane (
     logic [7:0][63:0]  bank_read_data;
     logic [7:0][5:0]   bank_grant;
 
-    // A read never samples the word that is written at the same edge.
-    for (genvar r = 0; r < 6; r++) begin : g_reader
-        assign reader_blocked[r] = bank_write[reader_bank[r]]
-                                 & (bank_write_address[reader_bank[r]] == reader_address[r]);
-        assign reader_grant[r]   = bank_grant[reader_bank[r]][r];
+    // only the bank that a requester names can grant it
+    always_comb begin
+        reader_grant = '0;
+        for (int b = 0; b < 8; b++)
+            reader_grant = reader_grant | bank_grant[b];
     end
 
     logic [31:0] fma_write_data;
@@ -406,14 +406,15 @@ module vpu_lane (
         end
 
         vpu_lane_arbiter u_arbiter (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .request      (bank_request),
-            .blocked      (reader_blocked),
-            .address      (reader_address),
-            .grant        (bank_grant[b]),
-            .read_enable  (read_enable),
-            .read_address (read_address)
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .request       (bank_request),
+            .address       (reader_address),
+            .write_enable  (bank_write[b]),
+            .write_address (bank_write_address[b]),
+            .grant         (bank_grant[b]),
+            .read_enable   (read_enable),
+            .read_address  (read_address)
         );
 
         always_comb begin
@@ -476,7 +477,12 @@ module vpu_lane (
 
     assign fma_head_vd     = table_vd[UNIT_FMA][head_entry[PIPE_FMA]];
     assign alu_head_vd     = table_vd[UNIT_ALU][head_entry[PIPE_ALU]];
-    assign alu_head_writes = ~head_token[PIPE_ALU] & table_control[UNIT_ALU][head_entry[PIPE_ALU]][6];
+    logic [1:0][8:0] alu_control;
+    logic [8:0]      alu_head_control;
+
+    assign alu_control      = table_control[UNIT_ALU];
+    assign alu_head_control = alu_control[head_entry[PIPE_ALU]];
+    assign alu_head_writes  = ~head_token[PIPE_ALU] & alu_head_control[6];
 
     assign leave_allowed[PIPE_FMA] = 1'b1;
     assign leave_allowed[PIPE_ALU] = ~alu_head_writes | ~alu_slot_taken[alu_head_vd[2:0]];
@@ -566,6 +572,9 @@ module vpu_lane (
         .done_valid         (update_valid[PORT_ALU]),
         .done_slot          (update_slot[PORT_ALU]),
         .done_value         (update_value[PORT_ALU]),
+        .mask_done_valid    (update_valid[PORT_ALU_MASK]),
+        .mask_done_slot     (update_slot[PORT_ALU_MASK]),
+        .mask_done_value    (update_value[PORT_ALU_MASK]),
         .write_valid        (alu_write),
         .write_bank         (alu_write_bank),
         .write_address      (alu_write_address),

@@ -6,8 +6,9 @@ module vpu_lane_arbiter (
     input  logic            clk,
     input  logic            rst_n,
     input  logic [5:0]      request,
-    input  logic [5:0]      blocked,
     input  logic [5:0][5:0] address,
+    input  logic            write_enable,
+    input  logic [5:0]      write_address,
     output logic [5:0]      grant,
     output logic            read_enable,
     output logic [5:0]      read_address
@@ -21,12 +22,19 @@ module vpu_lane_arbiter (
     logic [5:0] eligible;
     logic [5:0] turn;
     logic [5:0] head;
+    logic [5:0] blocked;
+
+    // A read never samples the word that is written at the same edge.
+    for (genvar r = 0; r < 6; r++) begin : g_blocked
+        assign blocked[r] = write_enable & (write_address == address[r]);
+    end
 
     always_comb begin
         at_or_after = '0;
         for (int i = 0; i < 6; i++)
-            for (int j = 0; j <= i; j++)
-                at_or_after[i] = at_or_after[i] | pointer[j];
+            for (int j = 0; j < 6; j++)
+                if (j <= i)
+                    at_or_after[i] = at_or_after[i] | pointer[j];
     end
 
     assign eligible = request & ~blocked;

@@ -59,6 +59,32 @@ module vpu_lane_fetch (
     logic [2:0]  granted;
     logic        head_free;
 
+    // source requests are decoded once, when the element arrives
+    logic [2:0]      push_read;
+    logic [2:0][2:0] push_bank;
+    logic [2:0][5:0] push_address;
+    logic [2:0]      spare_read;
+    logic [2:0][2:0] spare_bank;
+    logic [2:0][5:0] spare_address;
+    logic [2:0]      head_read;
+    logic [2:0][2:0] head_bank;
+    logic [2:0][5:0] head_address;
+
+    logic [2:0][4:0] push_registers;
+    logic [2:0]      push_sources;
+
+    assign push_registers = source_reg[push_entry];
+    assign push_sources   = source_read[push_entry];
+
+    for (genvar k = 0; k < 3; k++) begin : g_push
+        logic [4:0] register;
+
+        assign register        = push_registers[k];
+        assign push_read[k]    = push_sources[k] & ~push_token;
+        assign push_bank[k]    = register[2:0];
+        assign push_address[k] = {register[4:3], push_element[4:1]};
+    end
+
     assign ready     = ~spare_valid;
     assign head_free = ~head_valid | leave;
 
@@ -89,6 +115,9 @@ module vpu_lane_fetch (
                 head_done_after <= spare_done_after;
                 head_last       <= spare_last;
                 head_resolved   <= spare_resolved;
+                head_read       <= spare_read;
+                head_bank       <= spare_bank;
+                head_address    <= spare_address;
             end else begin
                 head_token      <= push_token;
                 head_entry      <= push_entry;
@@ -96,6 +125,9 @@ module vpu_lane_fetch (
                 head_done_after <= push_done_after;
                 head_last       <= push_last;
                 head_resolved   <= push_resolved;
+                head_read       <= push_read;
+                head_bank       <= push_bank;
+                head_address    <= push_address;
             end
         end
         if (push_valid & ~head_free) begin
@@ -105,6 +137,9 @@ module vpu_lane_fetch (
             spare_done_after <= push_done_after;
             spare_last       <= push_last;
             spare_resolved   <= push_resolved;
+            spare_read       <= push_read;
+            spare_bank       <= push_bank;
+            spare_address    <= push_address;
         end
     end
 
@@ -121,31 +156,33 @@ module vpu_lane_fetch (
     logic            clear_tags;
     logic [5:0]      odd_element;
 
-    assign odd_element = {1'b0, head_element[4:1], 1'b1};
+    logic [3:0] head_dep_valid;
+    logic [7:0] head_dep_slot;
+
+    assign head_dep_valid = dep_valid[head_entry];
+    assign head_dep_slot  = dep_slot[head_entry];
+    assign odd_element    = {1'b0, head_element[4:1], 1'b1};
     assign clear_tags  = leave & (head_last | head_token);
 
     for (genvar k = 0; k < 3; k++) begin : g_source
         logic [1:0] producer;
-        logic [4:0] register;
 
-        assign producer = dep_slot[head_entry][2*k +: 2];
-        assign register = source_reg[head_entry][k];
+        assign producer = head_dep_slot[2*k +: 2];
 
         // a buffered high half serves the odd element only if it was written
         // before the word was read
-        assign covered[k] = ~dep_valid[head_entry][k]
+        assign covered[k] = ~head_dep_valid[k]
                           | (odd_element < done[producer])
                           | complete[producer];
 
         assign hit[k] = tag_valid[k] & tag_covered[k] & head_element[0]
                       & (tag_word[k] == head_element[4:1]);
 
-        assign need[k] = head_valid & ~head_token & source_read[head_entry][k]
-                       & ~granted[k] & ~hit[k];
+        assign need[k] = head_valid & head_read[k] & ~granted[k] & ~hit[k];
 
         assign request[k]         = need[k];
-        assign request_bank[k]    = register[2:0];
-        assign request_address[k] = {register[4:3], head_element[4:1]};
+        assign request_bank[k]    = head_bank[k];
+        assign request_address[k] = head_address[k];
 
         always_ff @(posedge clk) begin
             if (!rst_n)
@@ -170,9 +207,9 @@ module vpu_lane_fetch (
     // Chaining bound
     // ========================================================================
 
-    // A read that waited only on its producer must be granted within seven
-    // cycles of entering this stage, which puts the read at most eight cycles
-    // after the producer's write.
+    // A read that waited only on its producer may lose arbitration at most
+    // seven times. Its word is then sampled at most eight cycles after the
+    // producer's write, because the producer's count rises a cycle ahead.
     logic [2:0]      track;
     logic [2:0][2:0] age;
     logic            push_to_head;

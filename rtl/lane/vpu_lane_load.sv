@@ -140,9 +140,18 @@ module vpu_lane_load (
     assign next_taken = taken + 6'd1;
     assign last_beat  = (next_taken == op_beats);
 
-    assign mask_bit   = ~masked[current] | mask_regs[mask_sel[current]][element];
-    assign mask_ready = ~(masked[current] & dep_valid[current][3])
-                      | known[dep_slot[current][7:6]][element];
+    logic [31:0] op_mask;
+    logic [3:0]  op_dep_valid;
+    logic [7:0]  op_dep_slot;
+    logic [31:0] op_mask_known;
+
+    assign op_mask       = mask_regs[mask_sel[current]];
+    assign op_dep_valid  = dep_valid[current];
+    assign op_dep_slot   = dep_slot[current];
+    assign op_mask_known = known[op_dep_slot[7:6]];
+
+    assign mask_bit   = ~masked[current] | op_mask[element];
+    assign mask_ready = ~(masked[current] & op_dep_valid[3]) | op_mask_known[element];
 
     assign writes = in_range & mask_bit & head_entry[32];
     assign take   = op_valid & ~at_end & (occupancy != 4'd0)

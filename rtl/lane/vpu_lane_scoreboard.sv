@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vpu_lane_scoreboard #(
-    parameter int PORTS = 6
+    parameter int PORTS = 7
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -39,22 +39,41 @@ module vpu_lane_scoreboard #(
     logic [3:0]      phase;
     logic [3:0][4:0] flags;
 
+    // Each port's new element state is decoded from its value alone, so a
+    // late port valid only selects it.
+    logic [PORTS-1:0][31:0] port_below;
+    logic [PORTS-1:0]       port_complete;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+        always_comb begin
+            for (int i = 0; i < 32; i++)
+                port_below[p][i] = (6'(i) < update_value[p]);
+        end
+
+        assign port_complete[p] = (update_value[p] == count[update_slot[p]]);
+    end
+
     for (genvar s = 0; s < 4; s++) begin : g_slot
-        logic       captured;
-        logic       updated;
-        logic [5:0] value;
-        logic [4:0] new_flags;
-        logic [31:0] below;
+        logic        captured;
+        logic        updated;
+        logic [5:0]  value;
+        logic        value_complete;
+        logic [31:0] value_below;
+        logic [4:0]  new_flags;
 
         assign captured = capture & (capture_slot == 2'(s));
 
         always_comb begin
-            updated = 1'b0;
-            value   = done[s];
+            updated        = 1'b0;
+            value          = '0;
+            value_complete = 1'b0;
+            value_below    = '0;
             for (int p = 0; p < PORTS; p++) begin
                 if (update_valid[p] && (update_slot[p] == 2'(s))) begin
-                    updated = 1'b1;
-                    value   = update_value[p];
+                    updated        = 1'b1;
+                    value          = value | update_value[p];
+                    value_complete = value_complete | port_complete[p];
+                    value_below    = value_below | port_below[p];
                 end
             end
         end
@@ -64,11 +83,6 @@ module vpu_lane_scoreboard #(
             for (int p = 0; p < 2; p++)
                 if (flags_valid[p] && (flags_slot[p] == 2'(s)))
                     new_flags = new_flags | flags_in[p];
-        end
-
-        always_comb begin
-            for (int i = 0; i < 32; i++)
-                below[i] = (6'(i) < value);
         end
 
         // Elements below the done count are written. Past a finished
@@ -91,8 +105,8 @@ module vpu_lane_scoreboard #(
             end else begin
                 if (updated) begin
                     done[s]     <= value;
-                    complete[s] <= (value == count[s]);
-                    known[s]    <= below | {32{value == count[s]}};
+                    complete[s] <= value_complete;
+                    known[s]    <= value_below | {32{value_complete}};
                 end
                 flags[s] <= flags[s] | new_flags;
             end

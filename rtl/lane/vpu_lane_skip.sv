@@ -71,10 +71,16 @@ module vpu_lane_skip #(
     logic        mask_chained;
     logic [1:0]  mask_producer;
 
+    logic [3:0] current_dep_valid;
+    logic [7:0] current_dep_slot;
+
+    assign current_dep_valid = dep_valid[current];
+    assign current_dep_slot  = dep_slot[current];
+
     assign op_valid      = pending[current];
     assign op_count      = count[current];
-    assign mask_chained  = masked[current] & dep_valid[current][3];
-    assign mask_producer = dep_slot[current][7:6];
+    assign mask_chained  = masked[current] & current_dep_valid[3];
+    assign mask_producer = current_dep_slot[7:6];
 
     always_comb begin
         for (int i = 0; i < 32; i++)
@@ -124,10 +130,19 @@ module vpu_lane_skip #(
     logic       cand_free;
     logic       cand_current;
 
+    logic [3:0] cand_dep_valid;
+    logic [7:0] cand_dep_slot;
+    logic [2:0] cand_source_used;
+
+    assign cand_dep_valid   = dep_valid[cand_entry];
+    assign cand_dep_slot    = dep_slot[cand_entry];
+    assign cand_source_used = source_used[cand_entry];
+
     for (genvar k = 0; k < 3; k++) begin : g_check
         logic [1:0] producer;
-        assign producer       = dep_slot[cand_entry][2*k +: 2];
-        assign source_pass[k] = ~(source_used[cand_entry][k] & dep_valid[cand_entry][k])
+
+        assign producer       = cand_dep_slot[2*k +: 2];
+        assign source_pass[k] = ~(cand_source_used[k] & cand_dep_valid[k])
                               | ({1'b0, cand_element} < done[producer])
                               | complete[producer];
     end
@@ -157,8 +172,18 @@ module vpu_lane_skip #(
     assign load_token    = close_idle & (sent | EMPTY_TOKEN);
     assign switch_op     = (load_element & last_at_load) | close_leaving | close_idle;
 
-    assign finish_valid = close_idle & ~sent & ~EMPTY_TOKEN;
-    assign finish_entry = current;
+    // An operation without an element finishes here, a cycle after it is
+    // found empty.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            finish_valid <= 1'b0;
+        else
+            finish_valid <= close_idle & ~sent & ~EMPTY_TOKEN;
+    end
+
+    always_ff @(posedge clk) begin
+        finish_entry <= current;
+    end
 
     assign issue_clear[0] = switch_op & ~current;
     assign issue_clear[1] = switch_op &  current;

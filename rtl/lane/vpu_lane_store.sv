@@ -163,12 +163,20 @@ module vpu_lane_store (
     end
 
     always_ff @(posedge clk) begin
-        if (pop) begin
-            st_data   <= queue_data[head];
+        if (!rst_n) begin
+            st_beat   <= 5'd0;
+            st_active <= 1'b0;
+            st_last   <= 1'b0;
+        end else if (pop) begin
             st_beat   <= queue_beat[head];
             st_active <= queue_active[head];
             st_last   <= queue_last[head];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop)
+            st_data <= queue_data[head];
     end
 
     // done count

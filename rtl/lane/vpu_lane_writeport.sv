@@ -36,8 +36,8 @@ module vpu_lane_writeport (
 );
 
     // Bit k of a bank's vector reserves its write port k cycles ahead. The
-    // FMA claims its cycle eight ahead and never waits; an ALU element takes
-    // the cycle four ahead and a load the next one only if still free.
+    // FMA claims its cycle eight ahead and never waits. An ALU element takes
+    // the cycle four ahead, and a load the next cycle, only if it is free.
     localparam int FMA_AHEAD = 8;
     localparam int ALU_AHEAD = 4;
 
