@@ -2,18 +2,87 @@
 # Makefile : build, test and sign-off targets of Agogo-VPU
 # ============================================================================
 
-SHELL   := /bin/bash
-PYTHON  ?= python3
-BUILD   ?= build
-CORES   ?= 4
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+BUILD       ?= build
+CORES       ?= 4
+SIGNOFF     ?= signoff
+FAULTS      := $(BUILD)/ci/faults
 
-.PHONY: test lock
+include flow/Makefile.flow
+-include murphi/model.mk
+
+.PHONY: test lock unit vectors-check bench mutants ci-views early checks-fail place
 
 # ----------------------------------------------------------------------------
 # CI entry point
 # ----------------------------------------------------------------------------
-test: lock
+test: lock unit vectors-check bench mutants flow-ci early checks-fail
+	@echo "make test: every step passed"
 
 lock:
-	signoff run signoff/vpu_lane.toml --only lock --out $(BUILD)/ci/lock_vpu_lane
-	signoff run signoff/agogo_vpu.toml --only lock --out $(BUILD)/ci/lock_agogo_vpu
+	$(SIGNOFF) run signoff/vpu_lane.toml --only lock --out $(BUILD)/ci/lock_vpu_lane
+	$(SIGNOFF) run signoff/agogo_vpu.toml --only lock --out $(BUILD)/ci/lock_agogo_vpu
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+unit:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	FMA_BUILD=$(abspath $(BUILD))/fma tests/fma/run.sh
+
+# The committed vectors must be what the generator makes now.
+vectors-check:
+	rm -rf $(BUILD)/vectors && mkdir -p $(BUILD)/vectors
+	cp -r tests/cases $(BUILD)/vectors/committed
+	$(PYTHON) tests/gen_cases.py > $(BUILD)/vectors/gen.log
+	diff -r $(BUILD)/vectors/committed tests/cases
+
+# ----------------------------------------------------------------------------
+# Testbench and mutants
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/agogo_vpu.toml --only design,bench -j $(CORES) --out $(BUILD)/ci/bench_agogo_vpu
+	$(SIGNOFF) run signoff/vpu_lane.toml --only design,bench -j $(CORES) --out $(BUILD)/ci/bench_vpu_lane
+
+mutants:
+	$(SIGNOFF) run signoff/agogo_vpu.toml --only mutants -j 8 --out $(BUILD)/ci/mutants_agogo_vpu
+	$(SIGNOFF) run signoff/vpu_lane.toml --only mutants -j 8 --out $(BUILD)/ci/mutants_vpu_lane
+
+# ----------------------------------------------------------------------------
+# Early constraint checks
+# ----------------------------------------------------------------------------
+# The top is synthesized against views of the lane's global placement, so
+# that CI needs no clock tree of the lane.
+ci-views: flow-ci
+	$(MAKE) --no-print-directory lane-views LANE_STAGE=3_3_place_gp
+
+early: ci-views
+	$(SIGNOFF) run signoff/vpu_lane.toml --early $(LANE_GP_ODB) -j $(CORES) --out $(BUILD)/ci/early_vpu_lane
+	$(MAKE) --no-print-directory top-synth
+	$(SIGNOFF) run signoff/agogo_vpu.toml --early $(TOP_SYNTH_NETLIST) -j $(CORES) --out $(BUILD)/ci/early_agogo_vpu
+
+# ----------------------------------------------------------------------------
+# Own checks on bad inputs
+# ----------------------------------------------------------------------------
+# Each own check of the flow must fail here; a pass is an error.
+checks-fail: flow-ci
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	$(PYTHON) tests/faults/damage_lane_odb.py $(LANE_GP_ODB) $(abspath $(FAULTS))/lane_damaged.odb
+	if $(PYTHON) scripts/check_floorplan.py vpu_lane $(abspath $(FAULTS))/lane_damaged.odb > $(FAULTS)/floorplan.log 2>&1; then \
+	    echo "check_floorplan.py passed a turned SRAM"; exit 1; fi
+	grep -q "FAIL" $(FAULTS)/floorplan.log
+	cp constraints/vpu_lane.sdc $(FAULTS)/vpu_lane_damaged.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(FAULTS)/vpu_lane_damaged.sdc
+	if CHECK_ODB=$(LANE_GP_ODB) CHECK_REPORT=$(abspath $(FAULTS))/checks.rpt \
+	    $(LANE_ORFS) FLOW_SDC_FILE=$(abspath $(FAULTS))/vpu_lane_damaged.sdc \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl > $(FAULTS)/checks.log 2>&1; then \
+	    echo "checks.tcl passed a constraint that matches nothing"; exit 1; fi
+	grep -q "FAIL: constraints" $(FAULTS)/checks.rpt
+	@echo "checks-fail: every damaged input was caught"
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+place: lane-place top-place

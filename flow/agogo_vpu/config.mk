@@ -1,0 +1,115 @@
+# ============================================================================
+# config.mk : ORFS settings of the agogo_vpu top level
+# ============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BLOCK_DIR    := $(PROJECT_ROOT)/flow/agogo_vpu
+LANE_VIEWS   ?= $(PROJECT_ROOT)/build/vpu_lane/views
+
+export DESIGN_NAME     = agogo_vpu
+export DESIGN_NICKNAME = agogo_vpu
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The lanes are hardened: synthesis sees vpu_lane as a cell of its view.
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+           $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+
+export VERILOG_FILES      = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/agogo_vpu.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
+export SDC_SCAN_EN_FREE   = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+LANE_LEF      := $(LANE_VIEWS)/vpu_lane.lef
+LANE_SLOW_LIB := $(LANE_VIEWS)/vpu_lane_slow.lib
+LANE_FAST_LIB := $(LANE_VIEWS)/vpu_lane_fast.lib
+
+export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_SLOW_LIB)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 0
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Lane columns at a pitch of 115.56 um (a 110.16 um lane and a 5.4 um
+# channel) from x = 2.16 um, as many as half the lanes that the RTL builds
+# (LANES), with 2.16 um margins; the south row from y = 2.16 um, a spine of
+# 185 rows (49.95 um) and the north row above it: 241.11 um in all.
+TOP_LANES   ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' $(PROJECT_ROOT)/rtl/top/agogo_vpu.sv)
+TOP_COLUMNS := $(shell echo $$(( ($(TOP_LANES) + 1) / 2 )))
+TOP_WIDTH   := $(shell awk 'BEGIN { printf "%.2f", 4.32 + $(TOP_COLUMNS) * 115.56 - 5.4 }')
+TOP_CORE_X1 := $(shell awk 'BEGIN { printf "%.2f", $(TOP_WIDTH) - 1.08 }')
+
+export DIE_AREA  = 0 0 $(TOP_WIDTH) 241.11
+export CORE_AREA = 1.08 1.08 $(TOP_CORE_X1) 240.03
+
+export TOP_LANE_X0      = 2.16
+export TOP_LANE_PITCH   = 115.56
+export TOP_SOUTH_ROW_Y  = 2.16
+export TOP_SPINE_HEIGHT = 49.95
+
+export FOOTPRINT_TCL       = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/supplies.tcl
+
+# Repair buffers on the long nets from the north pins land over the lanes,
+# up to half a lane (47 um) from the nearest row.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {60 60}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/common/parasitics.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree keeps its buffers off the lanes, where no row is near enough for
+# legalisation.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

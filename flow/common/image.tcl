@@ -1,0 +1,9 @@
+# ============================================================================
+# image.tcl : layout picture of a database
+# ============================================================================
+
+read_db $::env(IMAGE_ODB)
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)
