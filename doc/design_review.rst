@@ -49,16 +49,17 @@ The findings are listed below.
      - serious
      - The issue word carries the beat count. Each load takes exactly that
        many entries. Stores send indexed messages with an end mark.
-     - ``test=beats`` (``vl`` 1, 7, 8, 9, 13, 255, 256, all-zero mask, early
-       LSU beats).
+     - ``test=beats`` (``vl`` 1, 7, 8, 9, 13, 191, 192, all-zero mask, early
+       LSU beats; 191 and 192 are ``32 x LANES - 1`` and ``32 x LANES`` with
+       six lanes).
    * - DR-3
      - A consumer longer than its producer waits in a lane for a count that
        never passes the producer's element count, and the cluster hangs.
      - serious
      - A read of element ``e`` waits only while the producer's count is at
        most ``e`` and below its element count.
-     - ``test=chain`` (producer ``vl`` 0, 1, 8, 13, 255 against a consumer
-       of 256). Deadlock property of the lane model with unequal counts.
+     - ``test=chain`` (producer ``vl`` 0, 1, 8, 13, 191 against a consumer
+       of 192). Deadlock property of the lane model with unequal counts.
    * - DR-4
      - A queued consumer keeps a producer tag for a slot that is reused by
        a store chained on that consumer, so each waits for the other.
@@ -99,6 +100,7 @@ The findings are listed below.
        producer's done count.
      - ``test=chain`` (compare then masked FMA at ``vl = 256``). Chaining
        bound assertion. ``test=random`` (seeds 1 and 2) with random masks.
+       The case is written for ``vl = 256``; with six lanes it runs at 192.
    * - DR-9
      - A sparse masked store moved 32 beats, 31 of them empty, so it took far
        longer than its active elements.
@@ -143,8 +145,9 @@ The findings are listed below.
      - serious
      - A lane holds a load's done count below its element count until it has
        taken the full beat count.
-     - ``test=masked`` (all-zero load followed by dense loads, beats held
-       back). ``test=beats``.
+     - ``test=review`` (loads A, B and C at full length, A under an all-zero
+       mask). ``test=masked``. The spine also counts each lane's load credits
+       before a load counts as complete.
    * - R2-2
      - A lane that has sent its end mark sends the first message of the next
        store, and the window mixes it into a beat of the current store. An
@@ -153,8 +156,9 @@ The findings are listed below.
      - A lane's entries after its end mark are ignored until the store's
        last beat has left. End-mark-only entries take no part in choosing
        the beat index.
-     - ``test=beats`` (back-to-back stores of unequal ``vl``).
-       ``test=random`` (seeds 1 and 2). Window property of the top model.
+     - ``test=review`` (store S1 with one element in lane 0 and six in lane
+       1, then a dense store S2). ``test=random`` (seeds 1 and 2). Window
+       property of the top model.
    * - R2-3
      - Under a mask still being produced, a lane sends an element's message
        before it knows whether a later element is active, so the end mark
@@ -162,22 +166,26 @@ The findings are listed below.
      - serious
      - Each message is held until the next active element is found or the
        remaining mask bits are known zero.
-     - ``test=chain`` (compare then masked store). ``test=masked``.
+     - ``test=review`` (compare writing ``m1`` chained into a store under
+       ``m1`` with one active element in lane 0). ``test=masked``.
    * - R2-4
      - Beats sent for a rejected load are taken by the next load, which
        loads wrong data.
      - minor
      - The interface specification states that a rejected load or store
        moves no beats, and the sequencer applies the same legality rules.
-     - ``test=illegal`` (rejected loads and stores between dense loads).
+     - ``test=review`` (a rejected load followed by a legal load).
+       ``test=illegal`` (rejected loads and stores between dense loads).
    * - R2-5
      - The top's IR check had no power figure for the lanes, so it would
        pass on a mesh that carries no lane current.
      - serious
      - The top's power check draws each lane's signed-off power, with its
        12 mW of SRAM, at the lane's M6 supply pins. The top's locked limits
-       have no such entry, so the top's sign-off configuration carries it.
-     - The top's power and IR check in its sign-off run.
+       have no such entry. The sign-off tool takes a hardened block's power
+       from that block's own run unless the configuration names a figure, so
+       the lane's run, whose limits give 1.5 mW per SRAM, supplies it.
+     - The top's power and IR check in its sign-off run (not run yet).
    * - R2-6
      - The 8-cycle bound ignored the read collision rule. A chained read that
        meets the write of its word's other half after five lost rounds comes
@@ -186,7 +194,8 @@ The findings are listed below.
      - The done count is raised when the write is fixed, one cycle before
        the write. A read blocked by a collision keeps its turn. The worst
        case is ``W + 8``.
-     - Chaining bound assertion. ``test=chain``. Bound property of the lane
+     - Chaining bound assertion. ``test=review`` (load into ``v0``, chained
+       store, FMA and ALU contending for bank 0). Bound property of the lane
        model.
 
 2 Margins

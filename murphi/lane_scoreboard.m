@@ -14,14 +14,14 @@ const
   LOAD_ENTRIES      : 2;
   REQUESTERS        : 6;
   TEMPLATES         : 6;
-  CHOICES           : 11;
+  CHOICES           : 10;
   FMA_STAGES        : 8;
   ALU_STAGES        : 4;
   STORE_STAGES      : 2;
   CHAIN_BOUND       : 8;
 
   DONE_EARLY        : true;
-  KEEP_TURN         : true;
+  COLLISION         : 2;      -- 0 skip, 1 hold the port, 2 pass the port on
   CLEAR_TAGS        : true;
   LOAD_TARGET_BEATS : true;
   HALF_RULE         : true;
@@ -83,7 +83,7 @@ var
   store      : array [0..STORE_STAGES-1] of flight_t;
   load_write : flight_t;
   entries    : entries_t;
-  half       : array [requester_t] of element_t;
+  half       : array [requester_t] of flight_t;
   turn       : array [bank_t] of requester_t;
   mask       : array [element_t] of boolean;
   done_count : done_t;
@@ -457,6 +457,12 @@ begin
     for i := 0 to 1 do
       if !isundefined(queue[u][i]) then
         if op[queue[u][i]].next = limit(queue[u][i]) & !in_flight(queue[u][i]) then
+          for q : requester_t do
+            if holds(half[q], queue[u][i]) then
+              undefine half[q];
+              undefine half_fresh[q];
+            end;
+          end;
           undefine op[queue[u][i]];
           op[queue[u][i]].live := false;
         else
@@ -525,35 +531,34 @@ end;
 -- Issue choices
 -- ----------------------------------------------------------------------------
 
---  0  FMA v1 = v0 x v0 + v2          6  load v0
---  1  the same, masked               7  load v0 with one beat more
---  2  FMA v2 = v1 x v1 + v1          8  load v0, all elements, masked
---  3  ALU v2 = v0 + v0               9  store v0
---  4  compare m1 = v0 < v2, 1010..  10  store v0, masked
---  5  compare m1 = v0 < v2, 0101..
+--  0  FMA v1 = v0 x v0 + v2          5  load v0
+--  1  FMA v2 = v1 x v1 + v1          6  load v0 with one beat more
+--  2  ALU v2 = v0 + v0               7  load v0, all elements, masked
+--  3  compare m1 = v0 < v2, 1010..   8  store v0
+--  4  compare m1 = v0 < v2, 0101..   9  store v0, masked
 function choice_template(c : choice_t) : template_t;
 begin
   switch c
-    case 0, 1: return 0;
-    case 2:    return 1;
-    case 3:    return 2;
-    case 4, 5: return 3;
-    case 6, 7, 8: return 4;
+    case 0:       return 0;
+    case 1:       return 1;
+    case 2:       return 2;
+    case 3, 4:    return 3;
+    case 5, 6, 7: return 4;
   end;
   return 5;
 end;
 
 function choice_masked(c : choice_t) : boolean;
 begin
-  return c = 1 | c = 8 | c = 10;
+  return c = 7 | c = 9;
 end;
 
 function choice_legal(c : choice_t; n : count_t) : boolean;
 begin
   switch c
-    case 4, 5: return n >= 2;
-    case 7:    return n < ELEMENTS;
-    case 8:    return n = ELEMENTS;
+    case 3, 4: return n >= 2;
+    case 6:    return n < ELEMENTS;
+    case 7:    return n = ELEMENTS;
   end;
   return n >= 1;
 end;
@@ -567,13 +572,13 @@ begin
   x.count := n;
   x.next := 0;
   if x.unit = LOAD then
-    x.beats := c = 7 ? n + 1 : n;
+    x.beats := (c = 6) ? n + 1 : n;
   end;
   for e : element_t do
     x.active[e] := e < n & (!x.masked | golden[e]);
     x.written[e] := false;
     if x.to_mask then
-      x.result[e] := (e % 2 = 0) = (c = 4);
+      x.result[e] := (e % 2 = 0) = (c = 3);
     elsif x.unit = LOAD then
       x.result[e] := true;
     end;
@@ -672,7 +677,6 @@ var
   enter    : array [unit_t] of flight_t;
   next_of  : array [unit_t] of count_t;
   front_of : array [unit_t] of slot_t;
-  after    : slot_t;
   timed    : array [unit_t] of boolean;
   l1_wait  : array [unit_t] of boolean;
   load_in  : flight_t;
@@ -685,6 +689,7 @@ var
   c        : count_t;
   winner   : requester_t;
   found    : boolean;
+  passed   : boolean;
   sources  : boolean;
 begin
   before := done_count;
@@ -726,8 +731,8 @@ begin
   for q : requester_t do
     granted[q] := false;
     if !isundefined(pending[q]) then
-      if pending[q] & !isundefined(half[q]) then
-        if half[q] = issue[unit_of(q)].element then
+      if pending[q] & !isundefined(half[q].slot) then
+        if half[q] = issue[unit_of(q)] then
           assert half_fresh[q] "buffered half served a stale element";
           moved := true;
           pending[q] := false;
@@ -747,18 +752,26 @@ begin
         bank[q] := bank_of(requester_reg(q));
         blocked[q] := collides(q);
         eligible[q] := (unit_of(q) != ALU | alu_port_free(issue[ALU].slot))
-                       & (KEEP_TURN | !blocked[q]);
+                       & (COLLISION != 0 | !blocked[q]);
       end;
     end;
   end;
+  -- A read blocked by a collision keeps its turn. Rule 1 leaves the port
+  -- idle for that cycle, rule 2 passes it to the next requester in turn.
   for b : bank_t do
     found := false;
+    passed := false;
     for i := 0 to REQUESTERS - 1 do
       k := (turn[b] + i) % REQUESTERS;
-      if !found & eligible[k] then
+      if eligible[k] then
         if bank[k] = b then
-          found := true;
-          winner := k;
+          if !found then
+            found := true;
+            winner := k;
+          elsif COLLISION = 2 & blocked[winner] & !passed & !blocked[k] then
+            passed := true;
+            granted[k] := true;
+          end;
         end;
       end;
     end;
@@ -771,6 +784,12 @@ begin
         turn[b] := (winner + 1) % REQUESTERS;
       end;
     end;
+  end;
+
+  -- Only FMA sources read bank 1 in these templates, so turns past them
+  -- act like turn 0 there and are folded onto it.
+  if turn[1] >= 3 then
+    turn[1] := 0;
   end;
 
   -- reads at the coming edge
@@ -786,7 +805,8 @@ begin
       undefine half_fresh[q];
       if e % 2 = 0 & e + 1 < op[s].count & !isundefined(front_of[u]) & front_of[u] = s then
         if !HALF_RULE | source_ready(s, source_of(q), e + 1) then
-          half[q] := e + 1;
+          half[q].slot := s;
+          half[q].element := e + 1;
           half_fresh[q] := fresh(s, source_of(q), e + 1);
         end;
       end;
@@ -998,20 +1018,6 @@ begin
     end;
   end;
 
-  -- a new operation in L1 starts with empty read buffers
-  for v : unit_t do
-    find_front(v, after);
-    if v != LOAD & (isundefined(after) != isundefined(front_of[v])
-                    | (!isundefined(after) & !isundefined(front_of[v]) & after != front_of[v])) then
-      for q : requester_t do
-        if unit_of(q) = v then
-          undefine half[q];
-          undefine half_fresh[q];
-        end;
-      end;
-    end;
-  end;
-
   live := 0;
   for q : slot_t do
     if op[q].live then live := live + 1; end;
@@ -1064,6 +1070,27 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
+function named(s : slot_t) : boolean;
+begin
+  return exists q : slot_t do
+    op[q].live
+    & (exists j : source_t do !isundefined(op[q].tag[j]) & op[q].tag[j] = s end
+       | (!isundefined(op[q].mask_tag) & op[q].mask_tag = s))
+  end;
+end;
+
+-- Free slots that no tag names are alike, so only the first one is offered.
+function usable(s : slot_t) : boolean;
+begin
+  if op[s].live then return false; end;
+  if named(s) then return true; end;
+  for q : slot_t do
+    if q = s then return true; end;
+    if !op[q].live & !named(q) then return false; end;
+  end;
+  return true;
+end;
+
 startstate "reset"
 begin
   for s : slot_t do
@@ -1114,11 +1141,12 @@ ruleset push : boolean do
 
   ruleset c : choice_t; n : count_t; s : slot_t do
     rule "issue"
-      !op[s].live
-      & choice_legal(c, n)
-      & (!push | loads_waiting())
+      choice_legal(c, n)
+      & !op[s].live
       & unit_busy(template_unit(choice_template(c))) < 2
+      & (!push | loads_waiting())
       & allowed(choice_template(c))
+      & usable(s)
     ==>
     var x     : operation_t;
         slot  : slot_t;

@@ -14,4 +14,8 @@ Run                         Commit       Stage reached  WNS ns  TNS ns  Hold ns 
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========
 first_synthesis (lane)      66d849c      synthesis      --      --      --      --         --    5,606
 first_synthesis (top, 6)    66d849c+     synthesis      --      --      --      --         --    1,746
+lane_placed                 cefcd7a      placement      +0.063  0       -0.052  --         --    3,952
+lane_placed                 cefcd7a      clock tree     +0.006  0       +0.006  --         --    4,185
+top_placed                  cefcd7a      placement      +0.099  0       -0.002  --         --    2,304
+top_placed                  cefcd7a      clock tree     +0.013  0       +0.005  --         --    2,586
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

@@ -41,7 +41,6 @@ TARGETS = {
         "west_layers": {"M4", "M6"},
         "north_layer": "M7",
         "clock_offset_um": 1.0,
-        "spine_chains": 4,
         "chain_flops": 1000,
     },
 }
@@ -205,7 +204,7 @@ def check_layers(design, block):
         note(f"{len(supplies)} supply nets with pins on {supply_layer}")
 
 
-def through_buffers(net, depth=6):
+def through_buffers(net, depth=32):
     """The net and the nets behind buffers and inverters that it drives."""
     nets = [net]
     frontier = [net]
@@ -444,7 +443,9 @@ def check_top(block, target):
     # chains
     ports = sorted(int(re.search(r"\[(\d+)\]", b.getName()).group(1))
                    for b in block.getBTerms() if b.getName().startswith("scan_in["))
-    spine_chains = ports[-target["spine_chains"]:]
+    spine_chains = ports[4 * len(lanes):]
+    if len(spine_chains) < 2:
+        fail(f"{len(spine_chains)} spine chains: one on clk and one on ring_clk at least")
     for lane in lanes:
         index = lane_number(lane)
         for chain in range(4):

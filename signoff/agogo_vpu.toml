@@ -16,3 +16,14 @@ name = "vpu_lane"
 lef  = "build/vpu_lane/views/vpu_lane.lef"
 gds  = "build/vpu_lane/views/vpu_lane.gds"
 lib  = { slow = "build/vpu_lane/views/vpu_lane_slow.lib", fast = "build/vpu_lane/views/vpu_lane_fast.lib", typical = "build/vpu_lane/views/vpu_lane_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/agogo_vpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/agogo_vpu.sdc"]

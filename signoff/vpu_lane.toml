@@ -10,3 +10,42 @@ design  = "designs/vpu_lane.json"
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vpu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vpu_lane.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The lane's own budgets, derived in the plan's timing section: 0.60 ns in,
+# 0.75 ns out, and -50 ps minimum for the spread between spine and lane sinks.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [-0.05, 0.60]
+output_ns = [-0.05, 0.75]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

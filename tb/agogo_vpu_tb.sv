@@ -656,12 +656,15 @@ module agogo_vpu_tb;
         if (program_words[0][7:0] == 8'hEE)
             fail($sformatf("vector file %s missing or empty", file_name));
 
+        // $finish takes effect only once time moves, so a failed read stops here
         pc = 0;
-        running = 1'b1;
+        running = !failed;
         reset_length = 32;
         while (running) begin
-            if (pc >= PROGRAM_DEPTH)
+            if (pc >= PROGRAM_DEPTH) begin
                 fail("vector file has no end record");
+                break;
+            end
             word = program_words[pc];
             payload = word[RECORD_BITS-1:8];
             pc = pc + 1;
@@ -713,6 +716,8 @@ module agogo_vpu_tb;
                 KIND_END:     running = 1'b0;
                 default:      fail($sformatf("vector file record %0d has unknown kind %02h", pc - 1, word[7:0]));
             endcase
+            if (failed)
+                running = 1'b0;
         end
 
         wait_idle();

@@ -10,6 +10,7 @@ are stimulus; completion flags and store beats are the expected responses,
 which come from the reference model and do not depend on timing.
 """
 
+import itertools
 import os
 import random
 import sys
@@ -731,14 +732,17 @@ def test_chain():
         case.store(29, masked=1, vm=4)
         case.idle()
 
-    # Six readers of one bank (FMA vs1 to vs3, ALU vs1 and vs2, store vs3) while
-    # one of them chains on a slow load: its reads must still come within the
-    # chaining bound.
+    # Up to six readers of one bank (FMA vs1 to vs3, ALU vs1 and vs2, store vs3)
+    # while one of them chains on a slow load: its reads must still come within
+    # the chaining bound. One of the two readers after it in the rotation may
+    # use another bank.
     case.stall(load_idle=60)
     for bank in range(8):
-        for chained in range(6):
+        for chained, absent in itertools.product(range(6), (None, 1, 2)):
             r0, r1, r2, r3 = bank, bank + 8, bank + 16, bank + 24
             sources = [r0, r1, r2, r0, r1, r2]
+            if absent:
+                sources[(chained + absent) % 6] = (bank + 4) % 8 + 8 * rng.randrange(4)
             sources[chained] = r3
             target_fma = (bank + 1) % 8 + 8 * rng.randrange(4)
             target_alu = (bank + 2) % 8 + 8 * rng.randrange(4)
@@ -921,6 +925,18 @@ def test_stall():
         case.op(cluster.VFMUL_VV, vd=rng.randrange(32), vs1=rng.randrange(32), vs2=rng.randrange(32))
         case.store(rng.randrange(32))
         case.idle()
+    # Stores chained on loads while an FMA reads the same bank and lsu_st_ready
+    # is mostly low, so elements that waited for their load also wait for room
+    # in the store queue.
+    for load_idle in (40, 70):
+        case.stall(0, load_idle, 90, STORE_READY_RANDOM)
+        for register in (9, 18, 27):
+            case.load(register, case.random_vector())
+            case.op(cluster.VFMADD_VV, vd=register + 1, vs1=register - 8, vs2=register + 8 - 32 * (register > 23),
+                    vs3=register - 8)
+            case.store(register)
+            case.idle()
+
     case.stall(10, 50, 50, STORE_READY_RANDOM)
     for _ in range(30):
         random_operation(case, allow_illegal=False)

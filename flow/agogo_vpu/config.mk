@@ -89,14 +89,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
-# Repair buffers on the long nets from the north pins land over the lanes,
-# up to half a lane (47 um) from the nearest row.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {60 60}
+# Repair and tree buffers on the long nets from the north pins land over
+# the lanes, up to half a lane (47 um) from the nearest row.
+export TOP_LEGALISE_REACH     = 60
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(TOP_LEGALISE_REACH) $(TOP_LEGALISE_REACH)}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/common/parasitics.tcl
+export PRE_CTS_TCL            = $(BLOCK_DIR)/cts.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree keeps its buffers off the lanes, where no row is near enough for

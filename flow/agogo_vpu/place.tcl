@@ -27,11 +27,20 @@ move_into_box west_ports [boundary_cells $west_ports] \
     [list $core_left $spine_bottom [expr {$core_left + 40.0}] $spine_top]
 
 # scan chains
-# The spine flops on clk form three chains, split by x; those on ring_clk
-# form the last chain. Each chain starts and ends at its pins on the north
-# edge.
-set chains [llength [get_ports scan_in*]]
-set ring_chain [expr {$chains - 1}]
+# The chains after the lanes' own (four a lane) hold the spine's flops: all
+# but the last on clk, split by x, and the last on ring_clk. Each starts and
+# ends at its pins on the north edge.
+set lanes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vpu_lane"} {
+        incr lanes
+    }
+}
+set chains      [llength [get_ports scan_in*]]
+set ring_chain  [expr {$chains - 1}]
+set first_chain [expr {4 * $lanes}]
+set core_chains [expr {$ring_chain - $first_chain}]
+
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
@@ -48,10 +57,10 @@ foreach inst [$block getInsts] {
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 set band  [expr {round(2.7 * $dbu)}]
-for {set part 0} {$part < 3} {incr part} {
-    set chain [expr {$ring_chain - 3 + $part}]
-    set first [expr {$part * $count / 3}]
-    set last  [expr {($part + 1) * $count / 3 - 1}]
+for {set part 0} {$part < $core_chains} {incr part} {
+    set chain   [expr {$first_chain + $part}]
+    set first   [expr {$part * $count / $core_chains}]
+    set last    [expr {($part + 1) * $count / $core_chains - 1}]
     set members [lmap item [lrange $core_flops $first $last] {lindex $item 1}]
     scan_connect_chain [scan_serpentine $members $band] "scan_in\[$chain\]" "scan_out\[$chain\]" \
         BUFx2_ASAP7_75t_L

@@ -11,7 +11,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 # repair
 repair_timing_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -54,3 +54,33 @@ puts [format "cells: %d (LVT %d, RVT %d, SLVT %d = %.1f%%), taps %d" $logic [dic
     [dict get $counts tap]]
 puts [format "area: cells %.1f um2, macros %.1f um2, core %.1f um2, utilisation %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# clock arrivals
+if {[string index $stage 0] >= 4} {
+    source [file join [file dirname [info script]] clock.tcl]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        lassign [::clock_arrival::measure $name] name pins means
+        dict for {corner mean} $means {
+            puts [format "clock %s %s: mean register arrival %.1f ps over %d registers" \
+                $name $corner [expr {$mean * 1e12}] [dict size $pins]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+                continue
+            }
+            set pin [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict for {corner time} $corners {
+                    puts [format "  %-36s %-8s %-5s arrival %.1f ps" [get_full_name $pin] $clock $corner \
+                        [expr {$time * 1e12}]]
+                }
+            }
+        }
+    }
+}

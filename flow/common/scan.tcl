@@ -117,35 +117,62 @@ proc scan_swap_flops {enable_port} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# Orders flops along a serpentine in bands of the given height, from the
-# bottom up on the left half of their span and down again on the right, so
-# that a chain starts and ends near the same edge.
-proc scan_serpentine {flops band} {
-    set xs {}
-    foreach flop $flops {
-        lappend xs [lindex [$flop getLocation] 0]
-    }
-    set xs [lsort -integer $xs]
+# Orders points {x y item} along a serpentine in bands of the given height,
+# from the bottom up on the left half of their span and down again on the
+# right, so that a chain starts and ends near the same edge.
+proc scan_serpentine_points {points band} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
 
     set up   {}
     set down {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
+    foreach point $points {
+        lassign $point x y item
         set row [expr {$y / $band}]
         set key [expr {$row % 2 ? -$x : $x}]
         if {$x < $middle} {
-            lappend up [list $row $key $flop]
+            lappend up [list $row $key $item]
         } else {
-            lappend down [list $row [expr {-$key}] $flop]
+            lappend down [list $row [expr {-$key}] $item]
         }
     }
     set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $up]] {
-        lappend order [lindex $item 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $up]] {
+        lappend order [lindex $entry 2]
     }
-    foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $down]] {
-        lappend order [lindex $item 2]
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $down]] {
+        lappend order [lindex $entry 2]
+    }
+    return $order
+}
+
+# Orders flops so that those behind one clock net (the root or one clock
+# gate) follow each other: the gated branches of the tree are not balanced
+# closely, and a chain that hops between them at every flop needs a hold
+# buffer at almost every hop. The groups follow the serpentine by their
+# centres, the flops of a group by their own places.
+proc scan_serpentine {flops band} {
+    set groups {}
+    foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+    }
+    set centres {}
+    dict for {name members} $groups {
+        set x 0
+        set y 0
+        foreach flop $members {
+            lassign [$flop getLocation] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+    }
+    set order {}
+    foreach name [scan_serpentine_points $centres $band] {
+        set points [lmap flop [dict get $groups $name] {concat [$flop getLocation] [list $flop]}]
+        lappend order {*}[scan_serpentine_points $points $band]
     }
     return $order
 }

@@ -88,7 +88,7 @@ report_bank_clock_lead clk
 
 # repair
 repair_timing_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

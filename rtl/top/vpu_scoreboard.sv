@@ -47,11 +47,22 @@ module vpu_scoreboard #(
     logic [LANES-1:0][3:0][5:0] done_count;
     logic [LANES-1:0][3:0]      done_phase;
     logic [LANES-1:0][3:0][4:0] done_flags;
+    logic [LANES-1:0][3:0][3:0] flag_regs;
 
     always_ff @(posedge clk) begin
         done_count <= sb_done;
         done_phase <= sb_phase;
-        done_flags <= sb_flags;
+    end
+
+    // No operation divides, so the lanes drive DZ low and it is not captured.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_flag_lane
+        for (genvar slot = 0; slot < 4; slot++) begin : g_flag_slot
+            always_ff @(posedge clk) begin
+                flag_regs[lane][slot] <= {sb_flags[lane][5*slot+4], sb_flags[lane][5*slot+2 -: 3]};
+            end
+
+            assign done_flags[lane][slot] = {flag_regs[lane][slot][3], 1'b0, flag_regs[lane][slot][2:0]};
+        end
     end
 
     // ------------------------------------------------------------------------
