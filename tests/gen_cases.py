@@ -691,12 +691,12 @@ def test_chain():
     case.load(23, case.random_vector("float"))
     case.load(24, case.random_vector("float"))
     case.idle()
-    for round_, consume in enumerate([
+    for consume in [
         lambda: case.op(cluster.VFMADD_VV, vd=25, vs1=3, vs2=4, vs3=5, vm=1, masked=1),
         lambda: case.store(6, masked=1, vm=1),
         lambda: case.load(26, case.random_vector(), masked=1, vm=1, early=30),
         lambda: case.op(cluster.VFMUL_VF, vd=27, vs1=6, vm=1, masked=1, scalar=fp32.ONE),
-    ] * 2):
+    ] * 2:
         fresh = [0x00000000 if rng.random() < 0.5 else 0x40000000 for _ in range(VLMAX)]
         new_bits = sum(1 << i for i, value in enumerate(fresh) if value == 0)
         case.set_mask(1, ~new_bits & ((1 << VLMAX) - 1), scratch=30)
@@ -765,12 +765,13 @@ def test_chain():
         lambda s: case.store(s),
         lambda s: case.op(cluster.VMFLE_VV, vd=4, vs1=s, vs2=7),
     ]
+    # v11 shares a bank with the consumers' destination v19
     for produce in producers:
         for consume in consumers:
-            register = rng.choice([10, 11, 12, 28])
-            produce(register)
-            consume(register)
-            case.store(19)
+            for register in (11, rng.choice([10, 12, 28])):
+                produce(register)
+                consume(register)
+                case.store(19)
     for _ in range(40):
         random_operation(case, allow_illegal=False)
     case.closing_check(vectors=list(range(32)), masks=list(range(8)))
