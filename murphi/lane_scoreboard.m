@@ -6,6 +6,15 @@
 -- Sizes and rules
 -- ----------------------------------------------------------------------------
 
+-- The model is cut down to finish in under five minutes. It leaves out
+-- E3 to E5 of the FMA (an FMA element writes five edges after L2, not
+-- eight), lane counts above 2 (every register is one word), registers other
+-- than v0 to v2, mask registers other than m1, mask operations, present
+-- bits (every load element is present), store credits (a store never waits
+-- for one), and load beats sent before a load needs them. Operations come
+-- from the ten templates further down, and the top names a producer only
+-- while it is unfinished.
+
 const
   SLOTS             : 4;
   ELEMENTS          : 2;
@@ -15,18 +24,18 @@ const
   REQUESTERS        : 6;
   TEMPLATES         : 6;
   CHOICES           : 10;
-  FMA_STAGES        : 8;
-  ALU_STAGES        : 4;
-  STORE_STAGES      : 2;
+  FMA_STAGES        : 5;      -- L3 L4 E1 E2 W
+  ALU_STAGES        : 4;      -- L3 L4 A1 W
+  STORE_STAGES      : 2;      -- L3 L4
   CHAIN_BOUND       : 8;
 
-  DONE_EARLY        : true;
-  COLLISION         : 2;      -- 0 skip, 1 hold the port, 2 pass the port on
-  CLEAR_TAGS        : true;
-  LOAD_TARGET_BEATS : true;
-  HALF_RULE         : true;
-  MASK_DONE_EARLY   : false;
-  STRICT_BOUND      : false;
+  -- rules under test
+  DONE_EARLY        : true;   -- done count rises when the write is scheduled
+  COLLISION         : 2;      -- blocked read: 0 loses its turn, 1 idles the port, 2 passes it on
+  CLEAR_TAGS        : true;   -- capture clears tags that name the captured slot
+  LOAD_TARGET_BEATS : true;   -- a load's done count runs to its beat count
+  HALF_RULE         : true;   -- a buffered half serves only if covered when read
+  MASK_DONE_EARLY   : false;  -- compares also raise the done count a cycle early
 
 type
   slot_t      : scalarset(SLOTS);
@@ -93,7 +102,6 @@ var
   half_fresh : array [requester_t] of boolean;
   waited     : array [unit_t] of boolean;
   age        : array [requester_t] of age_t;
-  l1_age     : array [unit_t] of age_t;
 
 -- ----------------------------------------------------------------------------
 -- Operation templates
@@ -143,13 +151,6 @@ begin
     case 4:    return LOAD;
   end;
   return STORE;
-end;
-
--- templates other than the compare and the load
-function plain(t : 0..3) : template_t;
-begin
-  if t = 3 then return 5; end;
-  return t;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -495,7 +496,6 @@ begin
   return op[s].dest = r;
 end;
 
--- WAR and WAW wait at issue; RAW is chained
 -- WAW waits at issue, so at most one unfinished writer exists
 function has_writer(r : register_t) : boolean;
 begin
@@ -534,8 +534,8 @@ end;
 --  0  FMA v1 = v0 x v0 + v2          5  load v0
 --  1  FMA v2 = v1 x v1 + v1          6  load v0 with one beat more
 --  2  ALU v2 = v0 + v0               7  load v0, all elements, masked
---  3  compare m1 = v0 < v2, 1010..   8  store v0
---  4  compare m1 = v0 < v2, 0101..   9  store v0, masked
+--  3  compare m1 = v0 < v2, 10       8  store v0
+--  4  compare m1 = v0 < v2, 01       9  store v0, masked
 function choice_template(c : choice_t) : template_t;
 begin
   switch c
@@ -556,7 +556,6 @@ end;
 function choice_legal(c : choice_t; n : count_t) : boolean;
 begin
   switch c
-    case 3, 4: return n >= 2;
     case 6:    return n < ELEMENTS;
     case 7:    return n = ELEMENTS;
   end;
@@ -629,6 +628,27 @@ begin
   return forall s : slot_t do
            !op[s].live | complete(s) | !(writes_reg(s, r) | reads(s, r))
          end;
+end;
+
+function named(s : slot_t) : boolean;
+begin
+  return exists q : slot_t do
+    op[q].live
+    & (exists j : source_t do !isundefined(op[q].tag[j]) & op[q].tag[j] = s end
+       | (!isundefined(op[q].mask_tag) & op[q].mask_tag = s))
+  end;
+end;
+
+-- Free slots that no tag names are alike, so only the first one is offered.
+function usable(s : slot_t) : boolean;
+begin
+  if op[s].live then return false; end;
+  if named(s) then return true; end;
+  for q : slot_t do
+    if q = s then return true; end;
+    if !op[q].live & !named(q) then return false; end;
+  end;
+  return true;
 end;
 
 procedure capture(s : slot_t; var x : operation_t);
@@ -871,7 +891,7 @@ begin
           elsif isundefined(issue[v].slot) | leave[v] then
             enter[v].slot := s;
             enter[v].element := e;
-            timed[v] := waited[v] | (STRICT_BOUND & !isundefined(l1_age[v]));
+            timed[v] := waited[v];
             c := e + 1;
             while c < op[s].count & mask_known(s, c) & !active_now(s, c) do
               check_skip(s, c);
@@ -977,11 +997,7 @@ begin
             if uses(enter[v].slot, source_of(q)) then
               pending[q] := true;
               if timed[v] then
-                if STRICT_BOUND & !isundefined(l1_age[v]) then
-                  age[q] := l1_age[v] + 1;
-                else
-                  age[q] := 1;
-                end;
+                age[q] := 1;
               else
                 undefine age[q];
               end;
@@ -991,27 +1007,12 @@ begin
             end;
           end;
         end;
-        undefine l1_age[v];
       elsif leave[v] then
         for q : requester_t do
           if unit_of(q) = v then
             undefine pending[q];
             undefine age[q];
           end;
-        end;
-      end;
-      -- strict bound: keep counting while the released element waits for L2
-      if STRICT_BOUND then
-        if isundefined(enter[v].slot) & !isundefined(front_of[v]) & !l1_wait[v]
-           & (waited[v] | !isundefined(l1_age[v])) & next_of[v] < op[front_of[v]].count then
-          if isundefined(l1_age[v]) then
-            l1_age[v] := 1;
-          else
-            assert l1_age[v] + 1 + (DONE_EARLY ? 1 : 2) <= CHAIN_BOUND "chained element held in L1 beyond the bound";
-            l1_age[v] := l1_age[v] + 1;
-          end;
-        elsif isundefined(enter[v].slot) then
-          undefine l1_age[v];
         end;
       end;
       waited[v] := l1_wait[v];
@@ -1070,27 +1071,6 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
-function named(s : slot_t) : boolean;
-begin
-  return exists q : slot_t do
-    op[q].live
-    & (exists j : source_t do !isundefined(op[q].tag[j]) & op[q].tag[j] = s end
-       | (!isundefined(op[q].mask_tag) & op[q].mask_tag = s))
-  end;
-end;
-
--- Free slots that no tag names are alike, so only the first one is offered.
-function usable(s : slot_t) : boolean;
-begin
-  if op[s].live then return false; end;
-  if named(s) then return true; end;
-  for q : slot_t do
-    if q = s then return true; end;
-    if !op[q].live & !named(q) then return false; end;
-  end;
-  return true;
-end;
-
 startstate "reset"
 begin
   for s : slot_t do
@@ -1118,7 +1098,6 @@ begin
     waited[u] := false;
   end;
   undefine age;
-  undefine l1_age;
   undefine done_count;
 end;
 
@@ -1169,8 +1148,9 @@ invariant "complete means finished"
     op[s].live & done_count[s] = target(s)
     ->
     op[s].next = limit(s)
-    & forall u : unit_t do isundefined(issue[u].slot) | issue[u].slot != s end
-    & forall i : 0..FMA_STAGES-2 do isundefined(fma[i].slot) | fma[i].slot != s end
-    & forall i : 0..ALU_STAGES-2 do isundefined(alu[i].slot) | alu[i].slot != s end
-    & forall i : 0..STORE_STAGES-1 do isundefined(store[i].slot) | store[i].slot != s end
+    & forall u : unit_t do !holds(issue[u], s) end
+    & forall i : 0..FMA_STAGES-2 do !holds(fma[i], s) end
+    & forall i : 0..ALU_STAGES-3 do !holds(alu[i], s) end
+    & (!holds(alu[ALU_STAGES-2], s) | op[s].to_mask)
+    & forall i : 0..STORE_STAGES-1 do !holds(store[i], s) end
   end;

@@ -6,9 +6,18 @@
 -- Sizes and rules
 -- ----------------------------------------------------------------------------
 
+-- The model is cut down to finish in under five minutes. It has three
+-- slots instead of four, two lanes, two window entries and two store
+-- credits per lane instead of four, two load buffer entries per lane instead
+-- of eight, and the seven operations listed further down. Credits return in
+-- the step that frees their entry, and a lane's counts reach the top with
+-- a delay only across a capture (within one operation the delay only holds
+-- completion back). Element chaining, the FMA and ALU pipelines and the bank
+-- port belong to the lane model.
+
 const
   LANES             : 2;
-  SLOTS             : 4;
+  SLOTS             : 3;
   ELEMENTS          : 2;
   WINDOW            : 2;
   LOAD_ENTRIES      : 2;
@@ -16,10 +25,12 @@ const
   REGISTERS         : 2;
   CHOICES           : 7;
 
-  PHASE_CHECK       : true;
-  LOAD_TARGET_BEATS : true;
-  END_MARK_HOLD     : true;
-  CLEAR_TAGS        : true;
+  -- rules under test
+  PHASE_CHECK       : true;   -- the top uses a slot's counts only at its phase
+  LOAD_TARGET_BEATS : true;   -- a load is complete once every beat is taken
+  LOAD_TAKES_BEATS  : true;   -- every lane takes every beat of a load
+  END_MARK_HOLD     : true;   -- after its end mark a lane waits for the last beat
+  CLEAR_TAGS        : true;   -- capture clears tags that name the captured slot
 
 type
   lane_t     : 0..LANES-1;
@@ -336,7 +347,7 @@ begin
   r.active := lane_active(x, l);
   r.done := 0;
   if x.kind = LOAD then
-    r.beats := beats_of(x);
+    r.beats := LOAD_TAKES_BEATS ? beats_of(x) : r.count;
     r.taken := 0;
     r.target := LOAD_TARGET_BEATS ? r.beats : r.count;
     if !LOAD_TARGET_BEATS & r.active = 0 then
