@@ -10,10 +10,10 @@
 -- E3 to E5 of the FMA (an FMA element writes five edges after L2, not
 -- eight), lane counts above 2 (every register is one word), registers other
 -- than v0 to v2, mask registers other than m1, mask operations, present
--- bits (every load element is present), store credits (a store never waits
--- for one), and load beats sent before a load needs them. Operations come
--- from the ten templates further down, and the top names a producer only
--- while it is unfinished.
+-- bits (every load element is present), compares shorter than the lane
+-- count, store credits (a store never waits for one), and load beats sent
+-- before a load needs them. Operations come from the ten templates further
+-- down, and the top names a producer only while it is unfinished.
 
 const
   SLOTS             : 4;
@@ -556,6 +556,7 @@ end;
 function choice_legal(c : choice_t; n : count_t) : boolean;
 begin
   switch c
+    case 3, 4: return n = ELEMENTS;
     case 6:    return n < ELEMENTS;
     case 7:    return n = ELEMENTS;
   end;

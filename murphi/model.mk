@@ -7,9 +7,11 @@ MODEL_TIMEOUT := 300
 MODEL_THREADS := 4
 MODELS        := lane_scoreboard top_issue
 MODEL_RUNS    := $(addprefix model-,$(MODELS))
+MODEL_SOURCES := $(addprefix $(MODEL_DIR)/,$(addsuffix .c,$(MODELS)))
+MODEL_BINS    := $(addprefix $(MODEL_DIR)/,$(MODELS))
 
 .PHONY: model $(MODEL_RUNS)
-.SECONDARY: $(addprefix $(MODEL_DIR)/,$(addsuffix .c,$(MODELS)))
+.SECONDARY: $(MODEL_SOURCES)
 
 model: $(MODEL_RUNS)
 
@@ -17,11 +19,11 @@ model: $(MODEL_RUNS)
 # Verifier build
 # ----------------------------------------------------------------------------
 
-$(MODEL_DIR)/%.c: murphi/%.m
+$(MODEL_SOURCES): $(MODEL_DIR)/%.c: murphi/%.m
 	@mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
 
-$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+$(MODEL_BINS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
 # ----------------------------------------------------------------------------

@@ -63,7 +63,6 @@ type
     busy     : boolean;
     phase    : boolean;
     op       : operation_t;
-    producer : slot_t;
     accepted : boolean;
   end;
 
@@ -542,8 +541,6 @@ begin
   slot[s].phase := !slot[s].phase;
   slot[s].op := x;
   slot[s].accepted := false;
-  undefine slot[s].producer;
-  if !isundefined(p) then slot[s].producer := p; end;
   used := used + 1;
 
   for l : lane_t do
@@ -675,7 +672,6 @@ begin
   end;
 
   for s : slot_t do
-    rename_slot(slot[s].producer);
     for l : lane_t do
       rename_slot(lane[l][s].tag);
     end;
@@ -717,7 +713,6 @@ begin
   end;
   slot[0].busy := false;
   undefine slot[0].op;
-  undefine slot[0].producer;
   undefine slot[0].accepted;
   if slot[0].phase then
     flip(0);
