@@ -186,18 +186,18 @@ ALU, compares. Each writes bit ``i`` of mask register ``md = vd[2:0]`` for
 every active element ``i``: 1 when the relation holds. ``vd[4:3]`` must be
 zero. FP compares treat ``-0`` equal to ``+0``.
 
-====== ============ =================================== ===============
-Code   Name         Relation                            Reads
-====== ============ =================================== ===============
-0x30   vmseq.vv     ``a == b``                          vs1, vs2
-0x31   vmsne.vv     ``a != b``                          vs1, vs2
-0x32   vmslt.vv     ``a < b``, signed                   vs1, vs2
-0x33   vmsltu.vv    ``a < b``, unsigned                 vs1, vs2
+====== ============ ===================================== ===============
+Code   Name         Relation                              Reads
+====== ============ ===================================== ===============
+0x30   vmseq.vv     ``a == b``                            vs1, vs2
+0x31   vmsne.vv     ``a != b``                            vs1, vs2
+0x32   vmslt.vv     ``a < b``, signed                     vs1, vs2
+0x33   vmsltu.vv    ``a < b``, unsigned                   vs1, vs2
 0x34   vmfeq.vv     ``a == b``, FP; NV on a signaling NaN vs1, vs2
-0x35   vmflt.vv     ``a < b``, FP; NV on any NaN        vs1, vs2
-0x36   vmfle.vv     ``a <= b``, FP; NV on any NaN       vs1, vs2
-0x37   vmflt.vf     ``a < f``, FP; NV on any NaN        vs1
-====== ============ =================================== ===============
+0x35   vmflt.vv     ``a < b``, FP; NV on any NaN          vs1, vs2
+0x36   vmfle.vv     ``a <= b``, FP; NV on any NaN         vs1, vs2
+0x37   vmflt.vf     ``a < f``, FP; NV on any NaN          vs1
+====== ============ ===================================== ===============
 
 An FP compare with a NaN operand gives 0. Integer compares compare the bit
 patterns, whatever they would mean as FP values.
@@ -554,11 +554,13 @@ or skipped. It reaches the element count when the operation is finished in
 this lane: for a load, also once all ``iss_beats`` entries have been taken
 from the load buffer; for a store, once its final message has been sent.
 ``sb_flags`` is the OR of the flags of the slot's elements done so far, and
-is cleared when a slot is captured. A lane whose element count is 0 shows
-its load done at once, so the spine also counts each lane's ``ld_credit``
-pulses and treats a load as complete only when every lane has taken all
-beats up to and including that load's. After reset, counts, phases and flags
-are zero.
+is cleared when a slot is captured. ``sb_phase`` shows the captured
+operation's ``iss_phase`` from the same cycle in which ``sb_done`` first shows
+that operation's count, so a count belongs to the operation whose phase is
+shown beside it. A lane whose element count is 0 shows its load done at
+once, so the spine also counts each lane's ``ld_credit`` pulses and treats a
+load as complete only when every lane has taken all beats up to and
+including that load's. After reset, counts, phases and flags are zero.
 
 Each load beat gives every lane one ``ld_`` element, which enters the lane's
 eight-entry load buffer. A load takes exactly ``iss_beats`` entries, whatever

@@ -222,3 +222,102 @@ No tag clearing (top)   load r0 vl 1, compute r1 = f(r0) and store r0, both chai
 The phase counterexample uses the retired slot's set count (section 3.3).
 In the lane it corresponds to a slot whose old operation had the same lane
 counts as the new one, which is the case to put in the testbench.
+
+The table below names the testbench case that drives each sequence. All of
+them are parts of the run ``test=review``, numbered as in its vector
+generator, and run with six lanes. The models' ``v0``, ``v1`` and ``v2`` are
+``v0``, ``v1`` and ``v8``, so ``v0`` and ``v8`` share bank 0. Two elements in
+a lane are ``vl = 12`` and one element is ``vl = 6``. Where a write must
+fall in one requester's turn, bank 0's turn is first set in every lane by a
+lone read of ``v16``, and the part repeats the sequence with the late beat or
+the store moved by one cycle each time, so that one repeat meets that turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 46 20
+
+   * - Rule changed
+     - Run and case
+     - Sequence in the testbench
+     - Check
+   * - Done count at the write
+     - ``test=review``, part 7
+     - Turn at FMA ``vs1``. The second load beat follows the first by 0 to
+       9 cycles, and one gap puts the load's element 1 in the store's turn
+       after the other five reads.
+     - Chaining assertion, data
+   * - Blocked read idles port
+     - ``test=review``, part 8
+     - Turn at the compare's ``vs2`` when the first FMA writes ``v8``
+       element 1. In the first series the second FMA waits at issue (WAR on
+       ``v1``, and no free slot). In the second the load has finished and the
+       second FMA writes ``v17``, so all six reads wait and the port passes
+       to the store.
+     - Chaining assertion, data
+   * - Blocked read loses turn
+     - ``test=review``, part 9
+     - Turn at the compare's ``vs1``. With the beats back to back the
+       load's element 1 meets that read in its turn.
+     - Chaining assertion, data
+   * - No tag clearing
+     - ``test=review``, part 10
+     - Load ``vl = 1``, so lanes 1 to 5 hold no element and take one beat.
+       The first store has ``vl = 192`` and is held by ``lsu_st_ready`` low,
+       two ALU operations take the other slots, and the second store takes
+       the load's slot while the first still checks its tag.
+     - Watchdog, data
+   * - Half used uncovered
+     - ``test=review``, part 11
+     - The compare reads word 0 between the load's two beats. The old
+       ``v0`` gives the opposite compare result.
+     - Masked store data
+   * - Compare count early
+     - ``test=review``, part 12
+     - Compare ``vl = 12``, then a masked store ``vl = 6`` under its mask,
+       whose old bits are the complement of the new ones.
+     - Store beat mask
+   * - Load target = count
+     - ``test=review``, part 13
+     - Load ``vl = 1`` with its beat 20 or 40 cycles late, and a chained
+       store.
+     - Load completion, data
+   * - No phase check
+     - ``test=review``, part 14
+     - Four operations of ``vl = 192`` retire. A store of ``v20`` takes a
+       slot whose old counts equal its own, and a load of ``v20`` waits
+       behind it with its beats sent, while ``lsu_st_ready`` is low.
+     - Store data
+   * - Load done early
+     - ``test=review``, part 15
+     - Loads ``vl = 3`` and ``vl = 9`` under an all-zero mask, each beat
+       late.
+     - Load completion, data
+   * - Lane takes count beats
+     - ``test=review``, part 16
+     - Two loads ``vl = 1`` and one ``vl = 12``, with every beat sent before
+       the first load.
+     - Data of the third load
+   * - No end-mark hold
+     - ``test=review``, part 17
+     - Store ``vl = 12`` with elements 1 and 6, so lane 1 ends at beat 0 and
+       lane 0 at beat 1, then an empty store. Lane 0's element chains on a
+       late load beat, so lane 1's end mark of the empty store waits in the
+       window before the last beat.
+     - Store beats, watchdog
+   * - No tag clearing (top)
+     - ``test=review``, part 18
+     - Load ``vl = 1``, a chained ``vadd`` and a chained store of
+       ``vl = 192`` held by ``lsu_st_ready``, an ALU operation in the fourth
+       slot, and a store that takes the load's slot.
+     - Watchdog, data
+
+The load completion check fails when a load completes before the testbench
+has transferred all of its beats. Lane 0 holds as many elements as a load has
+beats, so its own count keeps every load incomplete until its last beat is
+taken, and the check sees the two load rules only together with a fault in
+lane 0. The chaining assertion counts from a read's first cycle in L2 and
+fails when the read is still waiting in its seventh cycle there (design
+specification, section 2.3). It catches the blocked read that loses its turn
+(part 9). A count raised at the write moves the read's entry into L2 as well,
+so the assertion cannot see it, and no part drove a read port left idle into
+a late grant. These two rules rest on the lane model alone.

@@ -90,7 +90,11 @@ the load buffer and written in a free write cycle of its bank.
 
 The skip stage issues one active element per cycle and, in the same cycle,
 jumps over the inactive elements that follow it, so a masked operation
-takes one cycle per active element.
+takes one cycle per active element. It holds one candidate element and checks
+it against its producers' done counts once per cycle. A candidate that passes
+enters L2 when L2 is empty or being left. Otherwise it waits in a one-entry
+spare register between L1 and L2, and the skip stage takes no further
+element until the spare register is empty.
 
 2.2 Element scoreboard
 ----------------------
@@ -126,15 +130,25 @@ Mask chaining     The skip stage uses only the mask bits below the mask
                   producer's done count, or all bits once that count equals
                   the producer's element count, and waits while the next
                   candidate lies beyond them
-Read buffer       A half of a read buffer serves a later element only if that
-                  element was already covered when the word was read.
-                  Otherwise the word is read again
+Read buffer       A read buffer keeps the word of its source's last read,
+                  tagged with the word address and whether the word's odd
+                  element was covered when the word was read. The high half
+                  serves only the same operation's odd element of that word,
+                  and only if it was covered. Otherwise the word is read
+                  again. The tag is cleared when the operation's last element
+                  leaves L2
 Read collision    A read never addresses the word that its bank writes in the
-                  same cycle. It is held for one cycle and keeps its
-                  arbitration turn
+                  same cycle. The blocked read keeps its arbitration turn,
+                  and for that cycle the read port goes to the next requester
+                  in turn that is not blocked
 Write reservation At L2 an FMA element reserves its bank's write port for its
-                  W cycle in a per-bank reservation shift register. ALU and
-                  load writes use the cycles left free
+                  W cycle, eight cycles ahead, in a per-bank reservation shift
+                  register. An ALU element that writes a vector register waits
+                  in L2 until its own W cycle, four cycles ahead, is free of
+                  FMA reservations, and then reserves it. A load element
+                  that writes is taken from the load buffer only when the
+                  next cycle of its bank is reserved by neither, and it is
+                  written in that cycle
 ================= ============================================================
 
 Tag clearing is safe because the top reissues a slot only after its old
@@ -157,8 +171,12 @@ new bit in the cycle after the write.
 ------------------
 
 The chaining latency, from a producer's write of an element to the dependent
-read of that element in the same lane, is at most 8 cycles. The worst case
-is derived with the producer's write in cycle ``W``.
+read of that element in the same lane, is at most 8 cycles. It is counted
+from cycle ``W``, at whose end the producer's element is written into its
+bank. It ends at the L3 cycle of the dependent read, which is therefore at
+the latest ``W + 8``. The bank grants that read by ``W + 7``, and the read
+buffer holds the word from the end of ``W + 8``. The worst case is derived
+below.
 
 ============ =================================================================
 Cycle        Event
@@ -183,12 +201,25 @@ Element ``e`` is written in cycle ``W``, before any read, and the other
 element is written once, so only that write can collide.
 
 A read blocked by a collision that lost its turn could wait five more
-rounds, and a count raised at the write itself would move every read one
-cycle later. Either would break the bound.
+rounds, a read port left idle in the blocked read's turn would delay every
+read behind it by one cycle, and a count raised at the write itself would
+move every read one cycle later. Each would break the bound.
 
-An RTL assertion in the lane checks that every chained read of an element
-comes within 8 cycles of its producer's write. The lane Murphi model checks
-the same bound.
+The bound applies to a read whose element waited at the skip stage for a
+producer's done count and entered L2 in the cycle after its check passed.
+An element that passes its check while its unit's previous element holds L2
+is not timed, because it waits in the spare register for as long as that
+element waits for its own reads. A bank read by six requesters gives each of
+them one read in six cycles, so no bound holds for a stream of such
+elements. Halves served from a read buffer make no bank read, and mask bits
+are read by the skip stage in the cycle after their write (section 2.2).
+
+An RTL assertion in the lane times each read whose element waited on a
+producer, from the element's first cycle in L2, and fails when the read has
+not been granted in its seventh cycle there (``W + 7`` when the element
+entered L2 in ``W + 1``). It does not see a count that rises late, because
+the element then enters L2 later too. The lane Murphi model checks the bound
+itself.
 
 2.4 Loads and stores in the lane
 --------------------------------
@@ -196,10 +227,10 @@ the same bound.
 Each load beat gives every lane one ``ld_`` element, which enters the lane's
 eight-entry load buffer. A load takes exactly ``iss_beats`` entries,
 whatever its element count in this lane, and the lane pulses ``ld_credit``
-once for each entry taken. A lane holds a load's done count below its
-element count until it has taken the full beat count. A masked load whose
-elements are all inactive therefore finishes no earlier than its beats
-arrive.
+once for each entry taken. A load's done count is the number of entries
+taken, held one below the lane's element count until the lane has taken the
+full beat count. A masked load whose elements are all inactive therefore
+finishes no earlier than its beats arrive.
 
 A store sends one ``st_`` message for each active element, in element order,
 with its beat index. The message of the lane's last active element carries

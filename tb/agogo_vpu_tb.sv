@@ -179,6 +179,11 @@ module agogo_vpu_tb;
     longint      chain_producer_cycle = 0;
     longint      chains_checked = 0;
 
+    // load completion after its beats
+    longint      load_beats_earlier = 0;
+    longint      load_beats_owed = 0;
+    longint      loads_checked = 0;
+
     // throughput window
     bit          measure_active = 1'b0;
     longint      measure_base = 0;
@@ -370,6 +375,14 @@ module agogo_vpu_tb;
                 fail($sformatf("completion %0d flags %02h, expected %02h (op %024h)",
                                completions, seq_cmp_flags, expected, op_word));
 
+            if (op_word[7:0] == 8'h40 && !expected[5]) begin
+                loads_checked = loads_checked + 1;
+                load_beats_owed = load_beats_owed + (longint'(op_word[40:32]) + LANES - 1) / LANES;
+                if (load_beats_earlier < load_beats_owed)
+                    fail($sformatf("load %024h completed with %0d of its beats not yet transferred",
+                                   op_word, load_beats_owed - load_beats_earlier));
+            end
+
             if (chain_armed && completions == chain_producer) begin
                 chain_producer_done = 1'b1;
                 chain_producer_cycle = cycle;
@@ -414,6 +427,8 @@ module agogo_vpu_tb;
                 fail("bench load queue out of step");
             void'(load_queue.pop_front());
             load_beats = load_beats + 1;
+            // Nonblocking, so the completion monitor counts only transfers at earlier edges.
+            load_beats_earlier <= load_beats_earlier + 1;
             last_progress = cycle;
         end
 
@@ -583,6 +598,7 @@ module agogo_vpu_tb;
         store_pending_prev = 1'b0;
         chain_armed = 1'b0;
         chain_waiting_store = 1'b0;
+        load_beats_owed = load_beats_earlier;
     endtask
 
     // rst_n falls in a cycle where the chosen handshake is presented, so the DUT samples it
@@ -1448,8 +1464,8 @@ module agogo_vpu_tb;
 
         $display("ops accepted %0d, completions %0d, load beats %0d, store beats %0d",
                  ops_accepted, completions, load_beats, store_beats);
-        $display("resets %0d, reset triggers hit %0d, finish-time bounds checked %0d, stalled store beats checked %0d, chained stores checked %0d",
-                 resets_done, triggers_hit, bounds_checked, stability_checks, chains_checked);
+        $display("resets %0d, reset triggers hit %0d, finish-time bounds checked %0d, stalled store beats checked %0d, chained stores checked %0d, load completions checked %0d",
+                 resets_done, triggers_hit, bounds_checked, stability_checks, chains_checked, loads_checked);
         if (chain_armed)
             fail("a chained store beat was never transferred");
         if (measure_done) begin

@@ -317,6 +317,25 @@ class Case:
         self.touched_vectors.add(vd)
         return beats[-1]
 
+    def load_deferred(self, vd, values, vl=VLMAX, masked=0, vm=0):
+        """vle whose beats are all held back; returns them for send_beat."""
+        beats = self.load_beats(values, vl)
+        for data, mask in beats:
+            self.model.push_load_beat(data, mask)
+        word = cluster.encode_op(cluster.VLE, vd=vd, vm=vm, masked=int(masked), vl=vl)
+        self.emit(KIND_OP, word)
+        self.expect(self.model.execute(word))
+        self.touched_vectors.add(vd)
+        return beats
+
+    def queue_beats(self, values, vl=VLMAX):
+        """Beats for the next load, sent as soon as the LSU can; load_op follows later."""
+        for data, mask in self.load_beats(values, vl):
+            self.beat(data, mask)
+
+    def load_op(self, vd, vl=VLMAX, masked=0, vm=0):
+        return self.op(cluster.VLE, vd=vd, vl=vl, masked=masked, vm=vm)
+
     def send_beat(self, beat, delay):
         self.delay(delay)
         data, mask = beat
@@ -1045,7 +1064,7 @@ def test_reset():
 
 
 def test_review():
-    """Cases from the second review of the plan."""
+    """Cases from the second review of the plan and the protocol models."""
     case = Case("review", 1212)
     rng = case.rng
     case.stall()
@@ -1114,8 +1133,233 @@ def test_review():
         case.store(1)
         case.store(2)
         case.idle()
+
+    model_counterexamples(case)
     case.closing_check(vectors=list(range(32)), masks=list(range(8)))
     return case
+
+
+# ============================================================================
+# Counterexamples of the protocol models
+# ============================================================================
+
+TWO  = 0x40000000
+HALF = 0x3F000000
+PAIR = 2 * LANES
+
+
+def bank_zero_turn(case, requester):
+    """Leaves bank 0's turn at the given requester in every lane. The requesters
+    in turn are FMA vs1 to vs3, ALU vs1 and vs2 and the store, and a lone read of
+    v16 by the one before the given requester moves the turn past it."""
+    previous = (requester - 1) % 6
+    if previous == 0:
+        case.op(cluster.VFMUL_VF, vd=9, vs1=16, vl=LANES, scalar=fp32.ONE)
+    elif previous == 1:
+        case.op(cluster.VFMUL_VV, vd=9, vs1=1, vs2=16, vl=LANES)
+    elif previous == 2:
+        case.op(cluster.VFMADD_VV, vd=9, vs1=1, vs2=2, vs3=16, vl=LANES)
+    elif previous == 3:
+        case.op(cluster.VADD_VX, vd=9, vs1=16, vl=LANES, scalar=1)
+    elif previous == 4:
+        case.op(cluster.VADD_VV, vd=9, vs1=1, vs2=16, vl=LANES)
+    else:
+        case.store(16, vl=LANES)
+    case.idle()
+
+
+def model_counterexamples(case):
+    """Each counterexample of the lane and top models, with the models' v0 and v2
+    mapped to v0 and v8 of bank 0. A model register of two elements is two lane
+    elements, so vl is 2 x LANES where the model has two elements in a lane."""
+    rng = case.rng
+    old = [TWO] * VLMAX
+    fresh = [HALF if i < PAIR else random_float(rng) for i in range(VLMAX)]
+    case.load(1, [fp32.ONE] * VLMAX)
+    case.load(8, [fp32.ONE] * VLMAX)
+    case.idle()
+
+    # (7) done count at the write: the store, three FMA sources and two compare
+    # sources chain on the load's element 0, and the load's element 1 writes the
+    # same word a given number of cycles later. A gap of 6 puts that write in the
+    # store's turn, after the other five reads.
+    for gap in range(10):
+        case.load(0, old, vl=PAIR)
+        bank_zero_turn(case, 0)
+        beats = case.load_deferred(0, fresh, vl=PAIR)
+        case.store(0, vl=LANES)
+        case.op(cluster.VFMADD_VV, vd=1, vs1=0, vs2=0, vs3=8, vl=LANES)
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.send_beat(beats[0], 16)
+        case.send_beat(beats[1], gap)
+        case.store(1, vl=LANES)
+        case.store(17, vl=PAIR, masked=1, vm=1)
+        case.idle()
+
+    # (8) blocked read idles the port: bank 0's turn is at the compare's vs2 when
+    # the first FMA writes v8 element 1 into the word that it reads, and the
+    # store arrives a cycle later in each round. In the first series the second
+    # FMA waits at issue for the first (WAR on v1) and for a free slot. In the
+    # second the load has finished and the second FMA writes v17, so its three
+    # sources wait in the same rotation.
+    for wait in range(10, 14):
+        case.load(1, [fp32.ONE] * VLMAX, vl=PAIR)
+        case.load(0, old, vl=PAIR)
+        bank_zero_turn(case, 4)
+        case.op(cluster.VFMADD_VV, vd=8, vs1=1, vs2=1, vs3=1, vl=PAIR)
+        case.load(0, fresh, vl=PAIR)
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.delay(wait)
+        case.store(0, vl=LANES)
+        case.op(cluster.VFMADD_VV, vd=1, vs1=0, vs2=0, vs3=8, vl=LANES)
+        case.store(17, vl=PAIR, masked=1, vm=1)
+        case.store(1, vl=LANES)
+        case.idle()
+    for wait in range(9, 14):
+        case.load(1, [fp32.ONE] * VLMAX, vl=PAIR)
+        case.load(0, fresh, vl=PAIR)
+        bank_zero_turn(case, 4)
+        case.op(cluster.VFMADD_VV, vd=8, vs1=1, vs2=1, vs3=1, vl=PAIR)
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.op(cluster.VFMADD_VV, vd=17, vs1=0, vs2=0, vs3=8, vl=LANES)
+        case.delay(wait)
+        case.store(0, vl=LANES)
+        case.store(17, vl=LANES)
+        case.idle()
+
+    # (9) blocked read loses its turn: the turn is at the compare's vs1, and a
+    # gap of 0 or 1 puts the load's element 1 write in that turn
+    case.load(8, [fp32.ONE] * VLMAX, vl=PAIR)
+    for gap in range(8):
+        case.load(0, old, vl=PAIR)
+        bank_zero_turn(case, 3)
+        beats = case.load_deferred(0, fresh, vl=PAIR)
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.op(cluster.VFMADD_VV, vd=1, vs1=0, vs2=0, vs3=8, vl=PAIR)
+        case.store(0, vl=LANES)
+        case.send_beat(beats[0], 16)
+        case.send_beat(beats[1], gap)
+        case.store(17, vl=PAIR, masked=1, vm=1)
+        case.store(1, vl=PAIR)
+        case.idle()
+
+    # (10) no tag clearing in the lane: lanes 1 to 5 hold no element of the load
+    # and take one beat. The first store, held by lsu_st_ready, still checks its
+    # tag on the load's slot when the second store is captured into it.
+    case.stall(store_low=100, store_mode=STORE_READY_RANDOM)
+    case.load(0, case.random_vector(), vl=1)
+    case.store(0)
+    case.op(cluster.VXOR_VV, vd=26, vs1=4, vs2=5)
+    case.op(cluster.VXOR_VV, vd=27, vs1=4, vs2=6)
+    case.store(0, vl=LANES)
+    case.delay(150)
+    case.stall()
+    case.idle()
+
+    # (11) half used uncovered: the compare reads word 0 between the load's two
+    # elements, and the old v0 gives the opposite result
+    for gap in (2, 5, 9):
+        case.load(0, old, vl=PAIR)
+        case.idle()
+        beats = case.load_deferred(0, fresh, vl=PAIR)
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.send_beat(beats[0], 12)
+        case.send_beat(beats[1], gap)
+        case.store(17, vl=PAIR, masked=1, vm=1)
+        case.idle()
+
+    # (12) compare count early: a masked store right behind the compare that
+    # writes its mask, whose old bits are the complement of the new ones
+    for pattern in (0, (1 << PAIR) - 1, 0x555, 0xAAA):
+        values = [HALF if (pattern >> i) & 1 else TWO for i in range(PAIR)]
+        case.set_mask(1, ~pattern & ((1 << VLMAX) - 1), scratch=30)
+        case.load(0, values, vl=PAIR)
+        case.idle()
+        case.op(cluster.VMFLT_VV, vd=1, vs1=0, vs2=8, vl=PAIR)
+        case.store(0, vl=LANES, masked=1, vm=1)
+        case.idle()
+
+    # (13) load target: lanes 1 to 5 hold no element and take one late beat
+    for late in (20, 40):
+        beats = case.load_deferred(18, case.random_vector(), vl=1)
+        case.store(18, vl=PAIR)
+        case.send_beat(beats[0], late)
+        case.load(19, case.random_vector(), vl=PAIR)
+        case.store(19, vl=PAIR)
+        case.idle()
+
+    # (14) no phase check: the store reuses a slot whose old operation had the
+    # same counts, and a load of its register follows at once
+    for _ in range(2):
+        case.store(3)
+        case.store(4)
+        case.op(cluster.VMV_VX, vd=9, scalar=rng.getrandbits(32))
+        case.op(cluster.VMV_VX, vd=10, scalar=rng.getrandbits(32))
+        case.idle()
+        case.stall(store_low=100, store_mode=STORE_READY_RANDOM)
+        case.queue_beats(case.random_vector())
+        case.store(20)
+        case.load_op(20)
+        case.delay(120)
+        case.stall()
+        case.idle()
+
+    # (15) load done early: every element masked off, each beat late. With vl 3
+    # lanes 3 to 5 hold no element, and with vl 9 they hold fewer than the beats.
+    case.set_mask(2, 0, scratch=30)
+    case.idle()
+    for vl, late in itertools.product((3, 9), (20, 40)):
+        beats = case.load_deferred(21, case.random_vector(), vl=vl, masked=1, vm=2)
+        case.store(21, vl=vl)
+        for beat in beats:
+            case.send_beat(beat, late)
+        case.load(22, case.random_vector())
+        case.store(22)
+        case.idle()
+
+    # (16) lane takes count beats: two loads of vl 1 and a third load, with
+    # every beat sent before the first load
+    for _ in range(2):
+        case.queue_beats(case.random_vector(), vl=1)
+        case.queue_beats(case.random_vector(), vl=1)
+        case.queue_beats(case.random_vector(), vl=PAIR)
+        case.delay(40)
+        case.load_op(23, vl=1)
+        case.load_op(24, vl=1)
+        case.load_op(25, vl=PAIR)
+        case.store(23, vl=LANES)
+        case.store(24, vl=LANES)
+        case.store(25, vl=PAIR)
+        case.idle()
+
+    # (17) no end-mark hold: lane 1 ends the first store at beat 0 and lane 0
+    # at beat 1, and an empty store follows. Lane 0's element waits for a late
+    # beat of the load that it chains on, so lane 1's end mark of the empty store
+    # reaches the window before the first store's last beat leaves.
+    case.set_mask(3, 1 << 1 | 1 << LANES, scratch=30)
+    case.idle()
+    for empty, late in itertools.product((0, 1), (20, 40)):
+        beats = case.load_deferred(17, case.random_vector(), vl=PAIR)
+        case.store(17, vl=PAIR, masked=1, vm=3)
+        if empty:
+            case.store(18, vl=PAIR, masked=1, vm=2)
+        else:
+            case.store(18, vl=0)
+        case.send_beat(beats[0], 8)
+        case.send_beat(beats[1], late)
+        case.idle()
+
+    # (18) no tag clearing at the top: a compute and a store chain on a load of
+    # vl 1, and a store reuses the load's slot while the first store is held
+    case.stall(store_low=100, store_mode=STORE_READY_RANDOM)
+    case.load(0, case.random_vector(), vl=1)
+    case.op(cluster.VADD_VV, vd=1, vs1=0, vs2=2)
+    case.store(0)
+    case.op(cluster.VXOR_VV, vd=26, vs1=4, vs2=5)
+    case.store(0, vl=LANES)
+    case.delay(150)
+    case.stall()
+    case.idle()
 
 
 # ============================================================================

@@ -207,9 +207,9 @@ module vpu_lane_fetch (
     // Chaining bound
     // ========================================================================
 
-    // A read that waited only on its producer may lose arbitration at most
-    // seven times. Its word is then sampled at most eight cycles after the
-    // producer's write, because the producer's count rises a cycle ahead.
+    // A read that waited on its producer enters L2 in W + 1 at the earliest
+    // and must be granted by its seventh cycle there, so that its word is
+    // captured by W + 8.
     logic [2:0]      track;
     logic [2:0][2:0] age;
     logic            push_to_head;
@@ -236,7 +236,7 @@ module vpu_lane_fetch (
 
         chained_read_bound : assert property (
             @(posedge clk) disable iff (!rst_n)
-            ~(track[k] & need[k] & (age[k] == 3'd7) & ~grant[k])
+            ~(track[k] & need[k] & (age[k] == 3'd6) & ~grant[k])
         );
     end
 
