@@ -1,6 +1,8 @@
 # ============================================================================
-# cts.tcl : cluster clock tree preparation
+# cts.tcl : cluster clock trunk, column taps and tree roots
 # ============================================================================
+
+source [file join [file dirname [info script]] .. common clock.tcl]
 
 # The tree's buffers on the long root nets can land over a lane, up to half
 # a lane from the nearest row, and the flow legalises them with the default
@@ -15,3 +17,205 @@ if {[info procs detailed_placement_default] eq ""} {
         detailed_placement_default {*}$args
     }
 }
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# gated nets below a net
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set gated [clock_gate_output [$iterm getInst]]
+        if {$gated ne ""} {
+            lappend found $gated {*}[gated_nets $gated]
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+# The core clock is the clock of the lanes' clock pins. Its other sinks are
+# the spine's registers and clock gates.
+set lane_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend lane_pins $iterm
+        }
+    }
+}
+if {![llength $lane_pins]} {
+    utl::error FLW 971 "no hardened block with a clock pin"
+}
+set clock_net [[lindex $lane_pins 0] getNet]
+set clock_port [lindex [$clock_net getBTerms] 0]
+foreach iterm $lane_pins {
+    if {[$iterm getNet] ne $clock_net} {
+        utl::error FLW 972 "[$iterm getName] is not on clock net [$clock_net getName]"
+    }
+}
+if {$clock_port eq ""} {
+    utl::error FLW 973 "clock net [$clock_net getName] has no port"
+}
+
+set gates     {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[clock_gate_output $inst] ne ""} {
+        lappend gates $iterm
+    } else {
+        lappend registers $iterm
+    }
+}
+utl::info FLW 974 "clock [$clock_net getName]: [llength $lane_pins] lane pins,\
+    [llength $gates] clock gates, [llength $registers] registers"
+
+# ----------------------------------------------------------------------------
+# Lane columns and spine
+# ----------------------------------------------------------------------------
+# A column is a north and a south lane whose clock pins share an x position.
+# Every lane's clock pin sits on its spine-facing edge.
+set columns      {}
+set spine_bottom 0
+set spine_top    [[$block getDieArea] yMax]
+foreach iterm $lane_pins {
+    lassign [iterm_location $iterm] x y
+    dict lappend columns $x $iterm
+    set outline [[$iterm getInst] getBBox]
+    if {abs($y - [$outline yMax]) < abs($y - [$outline yMin])} {
+        set spine_bottom [expr {max($spine_bottom, [$outline yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$outline yMin])}]
+    }
+}
+set column_x [lsort -integer [dict keys $columns]]
+set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+
+# column nearest a spine sink
+proc nearest_column {x column_x} {
+    set best 0
+    for {set c 1} {$c < [llength $column_x]} {incr c} {
+        if {abs($x - [lindex $column_x $c]) < abs($x - [lindex $column_x $best])} {
+            set best $c
+        }
+    }
+    return $best
+}
+
+set column_registers {}
+set column_gates     {}
+foreach iterm $registers {
+    dict lappend column_registers [nearest_column [lindex [iterm_location $iterm] 0] $column_x] $iterm
+}
+foreach iterm $gates {
+    dict lappend column_gates [nearest_column [lindex [iterm_location $iterm] 0] $column_x] $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The clock pin sits at the centre of the south edge, which with an odd
+# number of columns lies under the middle south lane, not at a channel. The
+# trunk crosses that lane on M7, where the lanes have no wiring, straight up
+# to the spine centre: a buffer on the first row beside the pin and one at
+# the spine centre, about 120 um apart.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer   BUFx12_ASAP7_75t_L
+set lane_buffer  BUFx8_ASAP7_75t_L
+set root_buffer  BUFx8_ASAP7_75t_L
+
+set port_box [$clock_port getBBox]
+set trunk_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set first_row [[$block getCoreArea] yMin]
+
+set buffer [clock_buffer_insert clock_trunk_pin $trunk_buffer $trunk_x $first_row $clock_net {}]
+set buffer [clock_buffer_insert clock_trunk_centre $trunk_buffer $trunk_x $spine_centre \
+    [[buffer_pin $buffer output] getNet] {}]
+set centre_net [[buffer_pin $buffer output] getNet]
+
+# spine branches
+# Every column's tap is the same number of buffers from the spine centre,
+# spaced evenly along the spine, at most 60 um apart.
+set reach  [expr {60 * $dbu}]
+set stages 1
+foreach x $column_x {
+    set stages [expr {max($stages, int(ceil(abs($x - $trunk_x) / double($reach))))}]
+}
+
+set taps {}
+for {set c 0} {$c < [llength $column_x]} {incr c} {
+    set x0  [lindex $column_x $c]
+    set net $centre_net
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$trunk_x + ($x0 - $trunk_x) * $stage / $stages}]
+        set buffer [clock_buffer_insert clock_spine_${c}_$stage $tap_buffer $x $spine_centre $net {}]
+        set net [[buffer_pin $buffer output] getNet]
+    }
+    set buffer [clock_buffer_insert clock_tap_$c $tap_buffer $x0 $spine_centre $net {}]
+    lappend taps [[buffer_pin $buffer output] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Each tap drives its two lanes' clock pins through a buffer at the pin,
+# and one root for the column's registers and one for its clock gates. The
+# tree builder grows the trees below the roots; the post-tree step balances
+# them against the lanes.
+set tree_nets {}
+set height [[[ord::get_db] findMaster $lane_buffer] getHeight]
+for {set c 0} {$c < [llength $column_x]} {incr c} {
+    set tap_net [lindex $taps $c]
+    foreach iterm [dict get $columns [lindex $column_x $c]] {
+        lassign [iterm_location $iterm] x y
+        if {$y < $spine_centre} {
+            set y [expr {$spine_bottom + $dbu}]
+        } else {
+            set y [expr {$spine_top - $dbu - $height}]
+        }
+        clock_buffer_insert clock_[[$iterm getInst] getName] $lane_buffer $x $y $tap_net [list $iterm]
+    }
+    foreach {kind sinks} [list registers $column_registers gates $column_gates] {
+        if {![dict exists $sinks $c]} {
+            continue
+        }
+        set root [clock_buffer_insert clock_${kind}_$c $root_buffer [lindex $column_x $c] $spine_centre \
+            $tap_net [dict get $sinks $c]]
+        lappend tree_nets [[buffer_pin $root output] getNet]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tree builder nets
+# ----------------------------------------------------------------------------
+# The builder gets the roots' nets and every gated net, or it would buffer
+# the trunk again. A gated net that is not listed gets no tree. The other
+# clocks keep the stock tree from their ports.
+foreach iterm $gates {
+    set gated [clock_gate_output [$iterm getInst]]
+    lappend tree_nets $gated {*}[gated_nets $gated]
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq $clock_net} {
+            continue
+        }
+        lappend tree_nets [$bterm getNet] {*}[gated_nets [$bterm getNet]]
+    }
+}
+set names [lmap net $tree_nets {$net getName}]
+utl::info FLW 975 "[llength $taps] taps from [$clock_port getName]; tree builder on [llength $names] nets"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $names " "]]]

@@ -1,6 +1,10 @@
 # ============================================================================
-# post_cts.tcl : port budgets and repair after the cluster tree
+# post_cts.tcl : tree balance, port budgets and repair after the cluster tree
 # ============================================================================
+
+set common [file join [file dirname [info script]] .. common]
+source [file join $common clock.tcl]
+source [file join $common place.tcl]
 
 global_connect
 
@@ -9,12 +13,310 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC_FILE)
 
+set block  [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+
+# ----------------------------------------------------------------------------
+# Balance groups
+# ----------------------------------------------------------------------------
+# A group is a place where the tree can be slowed: a lane's buffer, the root
+# of a column's registers or a clock gate, each with the registers below it.
+# Every group is brought to one arrival at the slow corner, a lane by its
+# clock pin plus the centre of the latency in its timing view.
+set ::register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set ::register_pins [[sta::sta_to_db_pin $pin] getName] $pin
+}
+
+# registers and clock gate inputs below a net
+proc clock_tree_walk {net} {
+    set registers {}
+    set gates     {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $::register_pins [$iterm getName]]} {
+            lappend registers [dict get $::register_pins [$iterm getName]]
+        } elseif {[is_buffer $inst]} {
+            set output [[buffer_pin $inst output] getNet]
+            if {$output ne "NULL"} {
+                lassign [clock_tree_walk $output] below_registers below_gates
+                lappend registers {*}$below_registers
+                lappend gates {*}$below_gates
+            }
+        } elseif {[clock_gate_output $inst] ne ""} {
+            lappend gates $iterm
+        }
+    }
+    return [list $registers $gates]
+}
+
+# lanes
+# Each lane's clock pin is driven by its buffer on a column's tap net.
+set ::groups     {}
+set taps         {}
+set lane_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set buffer  [[[$iterm getNet] getFirstOutput] getInst]
+        set head    [buffer_pin $buffer input]
+        set pin     [get_pins [string map {\\ {}} [$iterm getName]]]
+        set clock   [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0]
+        set latency [block_clock_latency $corner [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+        dict set ::groups [$iterm getName] [dict create head $head tap [$head getNet] lane $pin \
+            latency [expr {[tcl::mathop::+ {*}$latency] / 2.0}] chain {}]
+        dict set taps [[$head getNet] getName] [$head getNet]
+        dict set lane_buffers [$buffer getName] 1
+    }
+}
+
+# register roots and clock gates
+set gate_roots {}
+dict for {name tap} $taps {
+    foreach iterm [$tap getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![is_buffer $inst] || [dict exists $lane_buffers [$inst getName]]} {
+            continue
+        }
+        lassign [clock_tree_walk [[buffer_pin $inst output] getNet]] registers gates
+        if {[llength $registers]} {
+            dict set ::groups [$inst getName] [dict create head $iterm tap $tap registers $registers chain {}]
+        }
+        if {[llength $gates]} {
+            lappend gate_roots [$inst getName]
+        }
+        foreach gate $gates {
+            lassign [clock_tree_walk [clock_gate_output [$gate getInst]]] registers
+            dict set ::groups [[$gate getInst] getName] [dict create head $gate tap $tap registers $registers \
+                chain {}]
+        }
+    }
+}
+
+proc pin_arrival {pin clock corner} {
+    return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner] * 1e12}]
+}
+
+proc group_arrivals {clock corner} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {name group} $::groups {
+        if {[dict exists $group lane]} {
+            set arrival [expr {[pin_arrival [dict get $group lane] $clock $corner] + [dict get $group latency]}]
+        } else {
+            set total 0.0
+            foreach pin [dict get $group registers] {
+                set total [expr {$total + [pin_arrival $pin $clock $corner]}]
+            }
+            set arrival [expr {$total / [llength [dict get $group registers]]}]
+        }
+        dict set arrivals $name $arrival
+    }
+    return $arrivals
+}
+
+# tree as built
+# The port registers are those of the functional ports; scan_en reaches
+# every register.
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "CLOCK" && ![string match scan_* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+    }
+}
+set port_registers {}
+foreach inst [boundary_cells $ports] {
+    foreach iterm [$inst getITerms] {
+        if {[dict exists $::register_pins [$iterm getName]]} {
+            lappend port_registers [dict get $::register_pins [$iterm getName]]
+        }
+    }
+}
+report_cluster_clock $clock $corner $port_registers
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+# The delay is added in buffers of the tree's own kind, so that the balance
+# follows the lanes' trees across corners. One adds about 18 ps at the slow
+# corner; a group within half of that is left alone.
+set ::delay_buffer BUFx2_ASAP7_75t_L
+set ::delay_count  0
+set ::delay_live   0
+set step           18.0
+set tolerance      [expr {$step / 2}]
+
+# delay buffer at an input pin
+proc delay_insert {iterm} {
+    lassign [iterm_location $iterm] x y
+    incr ::delay_live
+    return [clock_buffer_insert clock_delay_[incr ::delay_count] $::delay_buffer $x $y [$iterm getNet] \
+        [list $iterm]]
+}
+
+proc delay_add {name} {
+    set buffer [delay_insert [dict get $::groups $name head]]
+    dict set ::groups $name chain [linsert [dict get $::groups $name chain] end $buffer]
+}
+
+proc delay_remove {name} {
+    set head   [dict get $::groups $name head]
+    set buffer [lindex [dict get $::groups $name chain] end]
+    set net    [$head getNet]
+    $head disconnect
+    $head connect [[buffer_pin $buffer input] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    dict set ::groups $name chain [lrange [dict get $::groups $name chain] 0 end-1]
+    incr ::delay_live -1
+}
+
+# unloaded buffers up the tree
+proc remove_unloaded {net} {
+    while {![llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]} {
+        set driver [[$net getFirstOutput] getInst]
+        set input  [[buffer_pin $driver input] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Early feeds
+# ----------------------------------------------------------------------------
+# A clock gate with a deep tree behind it can arrive after the lanes, which
+# set the target. Such gates leave the gate tree for a buffer of their own
+# on their column's tap, beside them, so that the tap keeps its load.
+set early_buffer BUFx8_ASAP7_75t_L
+set arrivals     [group_arrivals $clock $corner]
+set target       -inf
+dict for {name group} $::groups {
+    if {[dict exists $group lane]} {
+        set target [expr {max($target, [dict get $arrivals $name])}]
+    }
+}
+
+set late {}
+dict for {name group} $::groups {
+    set head [dict get $group head]
+    if {[dict get $arrivals $name] > $target + $tolerance && [$head getNet] ne [dict get $group tap]} {
+        dict lappend late [[dict get $group tap] getName] $head
+    }
+}
+set index 0
+dict for {tap heads} $late {
+    set feeds {}
+    set x 0.0
+    set y 0.0
+    foreach head $heads {
+        lappend feeds [$head getNet]
+        lassign [iterm_location $head] head_x head_y
+        set x [expr {$x + $head_x / double([llength $heads])}]
+        set y [expr {$y + $head_y / double([llength $heads])}]
+    }
+    clock_buffer_insert clock_gates_early_[incr index] $early_buffer $x $y [$block findNet $tap] $heads
+    foreach feed [lsort -unique $feeds] {
+        remove_unloaded $feed
+    }
+    utl::info FLW 981 [format "%d clock gates after the lanes' %.1f ps fed early from %s" \
+        [llength $heads] $target $tap]
+}
+
+# ----------------------------------------------------------------------------
+# Shared delay
+# ----------------------------------------------------------------------------
+# The latest group sets the target. The gates that stay on a gate tree get
+# the delay that they all need once, ahead of the tree's root.
+set arrivals [group_arrivals $clock $corner]
+set target   [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach root $gate_roots {
+    set inst [$block findInst $root]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    lassign [clock_tree_walk [[buffer_pin $inst output] getNet]] registers gates
+    if {![llength $gates]} {
+        continue
+    }
+    set need inf
+    foreach gate $gates {
+        set need [expr {min($need, $target - [dict get $arrivals [[$gate getInst] getName]])}]
+    }
+    set count [expr {max(0, int(floor($need / $step)))}]
+    for {set n 0} {$n < $count} {incr n} {
+        delay_insert [buffer_pin $inst input]
+    }
+    utl::info FLW 982 [format "%s: %d gates need at least %.1f ps, %d delay buffers ahead of it" \
+        $root [llength $gates] $need $count]
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+# Each group is padded up to the target in rounds of measurement.
+for {set round 0} {$round < 6} {incr round} {
+    set arrivals [group_arrivals $clock $corner]
+    set changed 0
+    set worst   0.0
+    dict for {name group} $::groups {
+        set error [expr {$target - [dict get $arrivals $name]}]
+        set worst [expr {max($worst, abs($error))}]
+        if {$error > $tolerance} {
+            for {set n [expr {max(1, round($error / $step))}]} {$n > 0} {incr n -1} {
+                delay_add $name
+            }
+            incr changed
+        } elseif {$error < -$tolerance && [llength [dict get $group chain]]} {
+            for {set n [expr {min([llength [dict get $group chain]], max(1, round(-$error / $step)))}]} \
+                {$n > 0} {incr n -1} {
+                delay_remove $name
+            }
+            incr changed
+        }
+    }
+    utl::info FLW 983 [format "round %d: target %.1f ps, %d groups within %.1f ps, %d changed, %d delay buffers" \
+        $round $target [dict size $::groups] $worst $changed $::delay_live]
+    if {!$changed} {
+        break
+    }
+}
+dict for {name group} $::groups {
+    puts [format "  %-70s %7.1f ps  %2d delay buffers" $name [dict get $arrivals $name] \
+        [llength [dict get $group chain]]]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port budgets and repair
+# ----------------------------------------------------------------------------
+# The SDC is read again so that the port budgets count from the balanced
+# mean arrival.
+read_sdc $::env(FLOW_SDC_FILE)
+
+report_cluster_clock $clock $corner $port_registers
+
 # repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    report_cluster_clock $clock $corner $port_registers
+}
 report_tns
 report_wns
 report_worst_slack -min
