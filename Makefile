@@ -12,6 +12,8 @@ FAULTS      := $(BUILD)/ci/faults
 
 include flow/Makefile.flow
 -include murphi/model.mk
+-include scripts/sim_checks.mk
+-include scripts/own_checks.mk
 
 .PHONY: test lock unit vectors-check bench mutants ci-views early checks-fail place
 
@@ -43,8 +45,8 @@ vectors-check:
 # Testbench and mutants
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run signoff/agogo_vpu.toml --only design,bench -j $(CORES) --out $(BUILD)/ci/bench_agogo_vpu
-	$(SIGNOFF) run signoff/vpu_lane.toml --only design,bench -j $(CORES) --out $(BUILD)/ci/bench_vpu_lane
+	$(SIGNOFF) run signoff/agogo_vpu.toml --only design,bench,coverage -j $(CORES) --out $(BUILD)/ci/bench_agogo_vpu
+	$(SIGNOFF) run signoff/vpu_lane.toml --only design,bench,coverage -j $(CORES) --out $(BUILD)/ci/bench_vpu_lane
 
 mutants:
 	$(SIGNOFF) run signoff/agogo_vpu.toml --only mutants -j 8 --out $(BUILD)/ci/mutants_agogo_vpu
@@ -85,4 +87,37 @@ checks-fail: flow-ci
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
+.PHONY: place final handoff signoff
+
 place: lane-place top-place
+
+final: lane-final lane-views top-final
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vpu_lane $(HANDOFF)/agogo_vpu
+	cp $(LANE_VIEWS)/vpu_lane.lef $(LANE_VIEWS)/vpu_lane.gds $(LANE_VIEWS)/vpu_lane_*.lib \
+	    $(LANE_VIEWS)/vpu_lane_*.spef $(HANDOFF)/vpu_lane/
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vpu_lane/vpu_lane.v
+	cp constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/agogo_vpu/agogo_vpu.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/agogo_vpu/agogo_vpu.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/agogo_vpu/agogo_vpu.spef
+	cp constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu/
+	@echo "handoff: views in $(HANDOFF)"
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Every step runs even when one fails, so that one run shows every miss.
+# The wall time goes to $(BUILD)/signoff_wall.txt.
+signoff:
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) run signoff/vpu_lane.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/agogo_vpu.toml -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state own-checks || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee $(BUILD)/signoff_wall.txt; \
+	exit $$status

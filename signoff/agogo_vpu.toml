@@ -1,8 +1,28 @@
 # ============================================================================
 # agogo_vpu.toml : sign-off configuration of the cluster top level
 # ============================================================================
-include = "signoff/agogo_vpu.limits.toml"
-design  = "design.json"
+include  = ["signoff/agogo_vpu.limits.toml", "signoff/agogo_vpu.bumps.toml"]
+design   = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/agogo_vpu/results/asap7/agogo_vpu/base/1_2_yosys.v"
+odb   = "build/agogo_vpu/results/asap7/agogo_vpu/base/6_final.odb"
+gds   = "build/agogo_vpu/results/asap7/agogo_vpu/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The RTL has the scan ports with the chains open. The flow swaps in scan
+# flops and stitches the chains after synthesis.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
 # Macros

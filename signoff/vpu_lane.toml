@@ -1,8 +1,28 @@
 # ============================================================================
 # vpu_lane.toml : sign-off configuration of the lane partition
 # ============================================================================
-include = "signoff/vpu_lane.limits.toml"
-design  = "designs/vpu_lane.json"
+include  = "signoff/vpu_lane.limits.toml"
+design   = "designs/vpu_lane.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/vpu_lane/results/asap7/vpu_lane/base/1_2_yosys.v"
+odb   = "build/vpu_lane/results/asap7/vpu_lane/base/6_final.odb"
+gds   = "build/vpu_lane/results/asap7/vpu_lane/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The RTL has the scan ports with the chains open. The flow swaps in scan
+# flops and stitches the chains after synthesis.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
 # Macros

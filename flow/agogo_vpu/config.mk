@@ -32,6 +32,7 @@ LANE_SLOW_LIB := $(LANE_VIEWS)/vpu_lane_slow.lib
 LANE_FAST_LIB := $(LANE_VIEWS)/vpu_lane_fast.lib
 
 export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_GDS  += $(LANE_VIEWS)/vpu_lane.gds
 export ADDITIONAL_LIBS += $(LANE_SLOW_LIB)
 export GDS_ALLOW_EMPTY  = fake.*
 
@@ -102,7 +103,8 @@ export PRE_CTS_TCL            = $(BLOCK_DIR)/cts.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree keeps its buffers off the lanes, where no row is near enough for
-# legalisation.
+# legalisation. PRE_CTS_TCL builds the trunk, taps and roots and adds
+# -clk_nets with the nets below them.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN      = 8
@@ -115,3 +117,8 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -20,7 +20,16 @@ if {[string index $stage 0] >= 4} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
+
+# parasitics
+# A routed block is extracted; earlier stages use the placement estimate.
+if {[string index $stage 0] >= 5} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(VIEW_OUT)/$::env(DESIGN_NAME)_$corner.spef
+    read_spef $::env(VIEW_OUT)/$::env(DESIGN_NAME)_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 if {[string index $stage 0] >= 4} {
     set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,8 @@
+# ============================================================================
+# final.tcl : cluster final report settings
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis of the final report. The extraction rules' values stand in.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
