@@ -133,14 +133,24 @@ def flow_setting(design, name):
 # ----------------------------------------------------------------------------
 # Checks common to both levels
 # ----------------------------------------------------------------------------
-def check_utilisation(block, low, high):
+def is_fill(master):
+    """Fill and decap (LEF class CORE SPACER) take no part in utilisation."""
+    return master.getType() == "CORE_SPACER" or re.match(r"^(FILLER|DECAP)", master.getName()) is not None
+
+
+def utilisation(block):
+    """Cells, taps and macros over the core, in percent."""
     core = block.getCoreArea()
-    core_area = core.dx() * core.dy()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        used += master.getWidth() * master.getHeight()
-    percent = 100.0 * used / core_area
+        if not is_fill(master):
+            used += master.getWidth() * master.getHeight()
+    return 100.0 * used / (core.dx() * core.dy())
+
+
+def check_utilisation(block, low, high):
+    percent = utilisation(block)
     if low <= percent <= high:
         note(f"utilisation {percent:.1f}% within {low} to {high}%")
     else:
@@ -361,8 +371,8 @@ def lane_number(lane):
     return 99
 
 
-def check_spine_density(block, low, high):
-    """Cells over the core outside the lanes."""
+def spine_density(block):
+    """Cells over the core outside the lanes, in percent."""
     core = block.getCoreArea()
     free = core.dx() * core.dy()
     used = 0
@@ -370,13 +380,27 @@ def check_spine_density(block, low, high):
         master = inst.getMaster()
         if master.isBlock():
             free -= master.getWidth() * master.getHeight()
-        else:
+        elif not is_fill(master):
             used += master.getWidth() * master.getHeight()
-    percent = 100.0 * used / free
+    return 100.0 * used / free
+
+
+def check_spine_density(block, low, high):
+    percent = spine_density(block)
     if low <= percent <= high:
         note(f"cells fill {percent:.1f}% of the spine and channels, within {low} to {high}%")
     else:
         fail(f"cells fill {percent:.1f}% of the spine and channels, outside {low} to {high}%")
+
+
+def lane_channels(block, north, south):
+    """Each pair of neighbouring lanes in a row, with the channel between their outlines in um."""
+    channels = []
+    for row in (north, south):
+        row = sorted(row, key=lambda inst: inst.getBBox().xMin())
+        for left, right in zip(row, row[1:]):
+            channels.append((left, right, microns(block, right.getBBox().xMin() - left.getBBox().xMax())))
+    return channels
 
 
 def check_top(block, target):
@@ -400,12 +424,9 @@ def check_top(block, target):
             fail(f"spine is {spine:.2f} um tall, outside {low} to {high}")
         else:
             note(f"spine {spine:.2f} um between the rows")
-    for row in (north, south):
-        row = sorted(row, key=lambda inst: inst.getBBox().xMin())
-        for left, right in zip(row, row[1:]):
-            channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
-            if channel > target["lane_channel_um"] or channel < 0:
-                fail(f"channel {left.getName()} to {right.getName()} is {channel:.2f} um")
+    for left, right, channel in lane_channels(block, north, south):
+        if channel > target["lane_channel_um"] or channel < 0:
+            fail(f"channel {left.getName()} to {right.getName()} is {channel:.2f} um")
     check_keepouts(block, lanes, target["lane_keepout_um"])
 
     # pins
@@ -490,4 +511,5 @@ def main(arguments):
     return 0
 
 
-sys.exit(main(sys.argv[1:]))
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -69,3 +69,13 @@ output_pct = [0.0, 50.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Each slot's five flags keep the IEEE order at the lane boundary. No lane
+# operation divides, so the divide-by-zero bit of every slot is 0.
+[[allow]]
+what   = "constant_output"
+names  = ["sb_flags[3]", "sb_flags[8]", "sb_flags[13]", "sb_flags[18]"]
+reason = "the divide-by-zero flag of each slot; no lane operation divides"

@@ -107,7 +107,9 @@ proc clock_gate_output {inst} {
 }
 
 # A clock buffer at (x, y) in database units, fed from the source net. The
-# loads leave their net for the buffer's own, which takes the buffer's name.
+# loads leave their net for the buffer's own. The net must not take the
+# buffer's name, since a parasitics reader takes NAME:1 for a pin of the
+# instance NAME.
 proc clock_buffer_insert {name master_name x y source loads} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -116,7 +118,7 @@ proc clock_buffer_insert {name master_name x y source loads} {
     }
     lassign [buffer_terminals $master] input output
     set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
