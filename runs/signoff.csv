@@ -1,0 +1,15 @@
+name,figure,value
+vpu_lane,bench_cycles,4192
+vpu_lane,bench_dense_elements_per_lane_cycle,2
+vpu_lane,cell_area_um2,4094.91
+vpu_lane,core_area_um2,9856.08
+vpu_lane,die_area_um2,10291.1
+vpu_lane,excepted_endpoints,0
+vpu_lane,exceptions,1
+vpu_lane,hold_slack_ns,0.003469
+vpu_lane,period_ns,1.25
+vpu_lane,power_mw,56.6217
+vpu_lane,setup_slack_ns,0.024465
+vpu_lane,synth_cells,30162
+vpu_lane,timed_endpoints,16526
+vpu_lane,wire_length_um,197763
