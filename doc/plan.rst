@@ -760,3 +760,32 @@ LANES   Cells (first synthesis) SRAMs        Scan width
 ``i mod LANES``, the longest vector is 192 elements, and a beat carries six
 elements in its low positions. The floorplan keeps two rows, of three lanes
 each.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the first pass to GDS of both levels. Later RTL changes
+need a reason from a report, a review or a failing test. The partition
+outline follows from 54% utilization of the lane's placed cells and macros
+in its routed database (run record "lane routed and signed off"), and the
+cluster's die area follows from the outline, the channels and the spine.
+The derivation is listed below.
+
+=============================== ================================================== ==================
+Item                            Derivation                                         Value
+=============================== ================================================== ==================
+Lane cells                      Placed standard cells, no fill, decap or tap       4,094.9 um2
+Lane SRAMs                      8 x 8.36 um x 28.0 um                              1,872.6 um2
+Lane core at 54%                (4,094.9 + 1,872.6) / 0.54                         11,051 um2
+Lane core                       108.0 um wide for the bank row, 379 rows of        108.0 x 102.33 um
+                                0.27 um
+Lane outline                    Core plus 1.08 um on every side                    110.16 x 104.49 um
+Cluster width                   3 x 110.16 um + 2 channels of 5.4 um + 2 x 2.16    345.6 um
+Cluster height                  2 x 104.49 um + 49.95 um spine + 2 x 2.16 um       263.25 um
+Cluster die area                345.6 um x 263.25 um                               90,979 um2
+Channels between lanes          Between lane columns, within the 12 um limit       5.4 um
+=============================== ================================================== ==================
+
+The first pass was placed and routed in the outline set before the freeze
+(110.16 x 93.42 um, 61% utilization, a cluster of 345.6 x 241.11 um). The
+frozen outline takes effect at the next pass of both levels.

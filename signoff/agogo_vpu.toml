@@ -8,10 +8,13 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Flow results
 # ----------------------------------------------------------------------------
+[vars]
+results = "build/agogo_vpu/results/asap7/agogo_vpu/base"
+
 [files]
-synth = "build/agogo_vpu/results/asap7/agogo_vpu/base/1_2_yosys.v"
-odb   = "build/agogo_vpu/results/asap7/agogo_vpu/base/6_final.odb"
-gds   = "build/agogo_vpu/results/asap7/agogo_vpu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -35,3 +35,40 @@ foreach item $lanes {
         place_macro -macro_name $lane -location [list $x $south_y] -orientation MX
     }
 }
+
+# ----------------------------------------------------------------------------
+# Edge strips
+# ----------------------------------------------------------------------------
+# Between the core edge and the lanes lie strips one lane-halo wide. A cell
+# placed there is reached only around a lane, and the first routed run showed
+# detours of several hundred um on port hold buffers and ring flops. The
+# strips are blocked, so that only the spine and the channels hold cells.
+# A gap at the south centre keeps room for the clock trunk's first buffer
+# beside the clock pin.
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set width  [[[ord::get_db] findMaster vpu_lane] getWidth]
+set height [expr {round([lane_height] * $dbu)}]
+set west   [expr {round($::env(TOP_LANE_X0) * $dbu)}]
+set east   [expr {$west + round(($columns - 1) * $::env(TOP_LANE_PITCH) * $dbu) + $width}]
+set south  [expr {round($south_y * $dbu)}]
+set north  [expr {round($north_y * $dbu)}]
+
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set gap    [expr {5 * $dbu}]
+
+set strips [list \
+    [list [$core xMin] [$core yMin] [expr {$centre - $gap}] $south] \
+    [list [expr {$centre + $gap}] [$core yMin] [$core xMax] $south] \
+    [list [$core xMin] [expr {$north + $height}] [$core xMax] [$core yMax]] \
+    [list [$core xMin] $south $west [expr {$south + $height}]] \
+    [list [$core xMin] $north $west [expr {$north + $height}]] \
+    [list $east $south [$core xMax] [expr {$south + $height}]] \
+    [list $east $north [$core xMax] [expr {$north + $height}]]]
+foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    if {$x2 > $x1 && $y2 > $y1} {
+        odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    }
+}
+utl::info FLW 962 "[llength $strips] edge strips beside the lanes blocked"
