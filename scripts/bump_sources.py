@@ -4,7 +4,7 @@
 # ============================================================================
 """Writes signoff/agogo_vpu.bumps.toml, the feed points of the top's static
 IR-drop check. Each bump is a 16 um pad on an M9 strap of its rail, fed at
-three points along the strap under the pad."""
+five points along the strap under the pad."""
 
 import sys
 
@@ -13,15 +13,15 @@ import sys
 CORE_EDGE    = 1.08
 STRAP_OFFSET = 4.0
 STRAP_PITCH  = 21.6
-STRAP_WIDTH  = 1.6
-STRAP_SPACE  = 0.8
+STRAP_WIDTH  = 6.0
+STRAP_SPACE  = 1.2
 DIE_WIDTH    = 345.6
 DIE_HEIGHT   = 241.11
 
 # Staggered bump array, 21.6 um between rows and columns
 ROW_PITCH    = 21.6
 ROWS         = 9
-PAD_POINTS   = (-5.0, 0.0, 5.0)
+PAD_POINTS   = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
 def strap_centres(first):
@@ -53,7 +53,7 @@ def main(path):
         for net in ("VDD", "VSS"):
             items = ", ".join(f'["M9", {x}, {y}]' for x, y in points[net])
             out.write(f"{net} = [{items}]\n")
-    print(f"{path}: {len(points['VDD']) // 3} VDD and {len(points['VSS']) // 3} VSS bumps")
+    print(f"{path}: {len(points['VDD']) // len(PAD_POINTS)} VDD and {len(points['VSS']) // len(PAD_POINTS)} VSS bumps")
 
 
 if __name__ == "__main__":

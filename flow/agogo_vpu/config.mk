@@ -90,9 +90,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
-# Repair and tree buffers on the long nets from the north pins land over
-# the lanes, up to half a lane (47 um) from the nearest row.
-export TOP_LEGALISE_REACH     = 60
+# The port buffers of the ring and scan pins above lane 0 are inserted at
+# their pins and legalised into the spine, a lane's height (93 um) away,
+# since the strips beside the lanes hold no cells.
+export TOP_LEGALISE_REACH     = 120
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(TOP_LEGALISE_REACH) $(TOP_LEGALISE_REACH)}
 
 # ----------------------------------------------------------------------------

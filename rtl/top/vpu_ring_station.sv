@@ -149,7 +149,7 @@ module vpu_ring_station #(
     logic       execute_read;
     logic       execute_write;
     logic [1:0] mode;
-    logic [5:0] status;
+    logic       status_done;
 
     assign access        = (command == CMD_READ) | (command == CMD_WRITE);
     assign execute_read  = header & (command == CMD_READ) & (hop == 6'd0);
@@ -169,7 +169,7 @@ module vpu_ring_station #(
 
     always_ff @(posedge ring_clk) begin
         if (header)
-            status <= execute_read ? read_status : write_status;
+            status_done <= execute_read ? (read_status == STATUS_DONE) : (write_status == STATUS_DONE);
     end
 
     // ------------------------------------------------------------------------
@@ -209,12 +209,12 @@ module vpu_ring_station #(
     assign address_word = in_valid & (position == 3'd1);
     assign data_word    = in_valid & (position >= 3'd2);
     assign final_word   = in_valid & (position == 3'd5);
-    assign write_done   = final_word & (mode == MODE_WRITE) & (status == STATUS_DONE);
+    assign write_done   = final_word & (mode == MODE_WRITE) & status_done;
 
     always_ff @(posedge ring_clk) begin
         if (address_word) begin
             address   <= in_data;
-            read_data <= (status == STATUS_DONE) ? register_value : 32'd0;
+            read_data <= status_done ? register_value : 32'd0;
         end else if (data_word) begin
             read_data <= {8'd0, read_data[31:8]};
         end
