@@ -91,7 +91,7 @@ checks-fail: flow-ci
 
 place: lane-place top-place
 
-final: lane-final lane-views top-final
+final: lane-final lane-views top-final top-views
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
@@ -102,9 +102,10 @@ handoff: final
 	    $(LANE_VIEWS)/vpu_lane_*.spef $(HANDOFF)/vpu_lane/
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vpu_lane/vpu_lane.v
 	cp constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane/
+	cp $(TOP_VIEWS)/agogo_vpu.lef $(TOP_VIEWS)/agogo_vpu_*.lib $(TOP_VIEWS)/agogo_vpu_*.spef \
+	    $(HANDOFF)/agogo_vpu/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/agogo_vpu/agogo_vpu.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/agogo_vpu/agogo_vpu.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/agogo_vpu/agogo_vpu.spef
 	cp constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu/
 	@echo "handoff: views in $(HANDOFF)"
 

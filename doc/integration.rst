@@ -9,10 +9,10 @@ Agogo-VPU integration notes
 1 Views
 =======
 
-Agogo-VPU is delivered as the hardened top level ``agogo_vpu`` with eight
-hardened lanes ``vpu_lane`` inside it. ``make release`` builds the hand-off
+Agogo-VPU is delivered as the hardened top level ``agogo_vpu`` with six
+hardened lanes ``vpu_lane`` inside it. ``make handoff`` builds the hand-off
 views of both levels from the routed databases and places them under
-``build/release/``. The views are listed below.
+``build/handoff/``. The views are listed below.
 
 =========== ===================== ==============================================
 View        Levels                Contents
@@ -21,7 +21,8 @@ GDS         agogo_vpu, vpu_lane   Layout, with the lanes placed in the top
 LEF         agogo_vpu, vpu_lane   Abstract with pins, obstructions and supply
                                   pins
 Liberty     agogo_vpu, vpu_lane   Timing model of the boundary paths, one file
-                                  per corner (SS and FF)
+                                  per corner (SS, TT and
+                                  FF)
 Netlist     agogo_vpu, vpu_lane   Gate-level Verilog after routing, the top
                                   instantiating ``vpu_lane``
 SPEF        agogo_vpu, vpu_lane   Extracted parasitics, one file per corner
@@ -53,7 +54,7 @@ delay from the ``clk`` pin to any flop or SRAM clock pin is budgeted at
 500 ps at SS (estimate), against a limit of 600 ps, and the spread of all
 sinks at 80 ps (estimate), against 100 ps. The core's tree must count this
 internal insertion delay when it balances the cluster against its other
-sinks. The clock report of the release gives it at the lanes' clock pins
+sinks. The project's clock report gives it at the lanes' clock pins
 and at every SRAM clock pin.
 
 ``rst_n`` must come from the core reset domain that also resets the vector
@@ -142,23 +143,25 @@ the registers are given in the interface specification, section 6.
 6 Scan
 ======
 
-The scan ports sit on the north edge above lane 0. The chains are listed
-below for eight lanes.
+The scan ports sit on the north edge above lane 0. The chains of the six-lane
+cluster are listed below, with the lengths that the scan shift simulation
+read on the clock tree databases (``make scan-shift``).
 
-=============== ============== ==============================================
-Chains          Clock          Flops
-=============== ============== ==============================================
-0 to 31         ``clk``        Lane ``L`` holds chains ``4L`` to ``4L + 3``
-32 to 34        ``clk``        Spine
-35              ``ring_clk``   Ring station
-=============== ============== ==============================================
+=============== ============== ========== ===================================
+Chains          Clock          Flops      Contents
+=============== ============== ========== ===================================
+0 to 23         ``clk``        877 each   Lane ``L`` holds chains ``4L`` to
+                                          ``4L + 3``
+24 to 27        ``clk``        818 each   Spine
+28              ``ring_clk``   232        Ring station
+=============== ============== ========== ===================================
 
 ``scan_en`` is 0 in func mode and 1 throughout shift. In shift mode both
 clocks run at 100 MHz. No chain mixes the two clocks, so the tester may drive
 them from separate sources. The scan flops have only an inverting output, so
 a chain's output is its input delayed by the chain's length and inverted
-once for each flop. The length of each chain is given in the scan report of
-the release. Each chain holds at most about 1,000 flops. The clock gates are
+once for each flop. The lane chains therefore invert and the spine chains do
+not. Each chain holds at most about 1,000 flops. The clock gates are
 enabled while ``scan_en`` is 1.
 
 7 Power

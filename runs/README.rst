@@ -18,4 +18,8 @@ lane_placed                 cefcd7a      placement      +0.063  0       -0.052  
 lane_placed                 cefcd7a      clock tree     +0.006  0       +0.006  --         --    4,185
 top_placed                  cefcd7a      placement      +0.099  0       -0.002  --         --    2,304
 top_placed                  cefcd7a      clock tree     +0.013  0       +0.005  --         --    2,586
+lane_routed                 dfe9bdd      global route   +0.013  0       --      0          --    --
+lane_routed                 dfe9bdd      GDS, sign-off  +0.024  0       +0.003  --         0     4,095
+top_routed, first           03f4912      global route   -0.435  -2.168  --      0          --    --
+top_routed, first           03f4912      GDS, sign-off  -0.427  -1.802  -0.128  --         0     --
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

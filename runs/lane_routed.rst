@@ -51,8 +51,8 @@ The main figures of the first run are listed below.
 Figure                               Value             Limit or goal
 ==================================== ================= =======================
 Setup slack, func, SS                +24.5 ps          0
-Setup slack, func, TT / FF           +208.5 / +298.8   0
-Hold slack, func, FF / TT / SS       +3.5 / 11.8 / 23.4 0
+Setup slack, func, TT and FF, ps     +208.5, +298.8    0
+Hold slack, func, FF, TT, SS, ps     +3.5, 11.8, 23.4  0
 Clock latency at SS (mean)           218 ps            --
 Clock skew                           29 ps             --
 Clock-pin slew                       24.5 ps           60 ps at TT

@@ -12,15 +12,17 @@ import sys
 # first VSS strap at the core edge plus the offset, and VDD follows it.
 CORE_EDGE    = 1.08
 STRAP_OFFSET = 4.0
-STRAP_PITCH  = 21.6
-STRAP_WIDTH  = 6.0
+STRAP_PITCH  = 6.4
+STRAP_WIDTH  = 2.0
 STRAP_SPACE  = 1.2
 DIE_WIDTH    = 345.6
 DIE_HEIGHT   = 241.11
 
-# Staggered bump array, 21.6 um between rows and columns
-ROW_PITCH    = 21.6
-ROWS         = 9
+# Staggered bump array, 19.2 um (three strap pitches) between rows and
+# columns, so that bumps of one rail stand 38.4 um apart
+COLUMN_STEP  = 3
+ROW_PITCH    = 19.2
+ROWS         = 11
 PAD_POINTS   = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
@@ -38,7 +40,10 @@ def main(path):
     rows = [round(row_start + r * ROW_PITCH, 3) for r in range(ROWS)]
     points = {"VDD": [], "VSS": []}
     for net, parity in (("VDD", 0), ("VSS", 1)):
-        for column, x in enumerate(strap_centres(net)):
+        for index, x in enumerate(strap_centres(net)):
+            if index % COLUMN_STEP != 0:
+                continue
+            column = index // COLUMN_STEP
             if column % 2 != parity:
                 continue
             for row, y in enumerate(rows):

@@ -15,16 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # grid blocks those layers over them. M7 straps cross everything and meet
 # the lanes' M6 straps. The M8/M9 mesh carries the supply and its pins.
 # The first routed run dropped 6.7% (VDD) and 13.7% (VSS) with straps of
-# 1.6 um, so the mesh straps are 6 um wide, with the 1.2 um that wide metal
-# needs between them.
+# 1.6 um every 21.6 um. The mesh straps are now 2 um wide, the widest that
+# M8 and M9 allow, every 6.4 um, with the 1.2 um that wide metal needs
+# between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 6.0   -spacing 1.2   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 6.0   -spacing 1.2   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
