@@ -185,7 +185,10 @@ The findings are listed below.
        have no such entry. The sign-off tool takes a hardened block's power
        from that block's own run unless the configuration names a figure, so
        the lane's run, whose limits give 1.5 mW per SRAM, supplies it.
-     - The top's power and IR check in its sign-off run (not run yet).
+     - The top's power and IR check in its sign-off run. The first routed
+       top was run (run record "cluster top level routed"). Its check drew
+       the lanes' current from the lane's own run and failed at 6.7% (VDD)
+       and 13.7% (VSS), which led to the wider mesh.
    * - R2-6
      - The 8-cycle bound ignored the read collision rule. A chained read that
        meets the write of its word's other half after five lost rounds comes
@@ -194,9 +197,10 @@ The findings are listed below.
      - The done count is raised when the write is fixed, one cycle before
        the write. A read blocked by a collision keeps its turn. The worst
        case is ``W + 8``.
-     - Chaining bound assertion. ``test=review`` (load into ``v0``, chained
-       store, FMA and ALU contending for bank 0). Bound property of the lane
-       model.
+     - Chaining bound assertion, which fails when a waiting read is not
+       granted by its seventh cycle in L2. ``test=review`` (load into ``v0``,
+       chained store, FMA and ALU contending for bank 0, and parts 7 to 9).
+       Bound property of the lane model.
 
 2 Margins
 =========

@@ -2,9 +2,9 @@
 .. top_routed.rst : cluster top level routed to GDS
 .. ===========================================================================
 
-==================================
+====================================
 Run record: cluster top level routed
-==================================
+====================================
 
 1 First routed run
 ==================
@@ -49,12 +49,63 @@ then reach their flops in the spine on M7 over lane 0, as the plan has it.
 A full ``signoff run`` was made on this first database to see every other
 check before the second run (section 3).
 
-2 Second routed run
-===================
-
-Pending at the time of writing.
-
-3 Sign-off of the first database
+2 Sign-off of the first database
 ================================
 
-Pending at the time of writing.
+The full run took 73 minutes with six jobs, 62 of them in ``drc``, and
+ended::
+
+    SIGNOFF FAIL agogo_vpu (not signed off): 21 passed; failed: rtl,
+    structure, crossings, ir, slack, clocks, electrical, levels, record
+
+The failures, their figures and what followed are listed below.
+
+=========== ============================================= =========================================
+Check       Figure                                        Action
+=========== ============================================= =========================================
+slack       Setup -427 ps at SS, hold -128 ps at FF,      Strips beside the lanes cleared of rows
+            six setup endpoints in all
+electrical  Slew 1.786 ns at ``hold3499/A``               Same cause, same fix
+clocks      Clock-pin slew 879 ps at TT on ring flops     Same cause, same fix
+ir          6.70% (VDD), 13.68% (VSS), share 2.0%         M8 and M9 straps of 2 um every 6.4 um,
+                                                          from 1.6 um every 21.6 um
+rtl         100 ring station registers differ             One status-done flop replaces the six-bit
+                                                          status (commit e0c2ac4)
+structure   69 constant outputs, 66 unread inputs         Listed under ``[[allow]]``: link bits that
+                                                          six lanes leave unused, flag bits
+crossings   353 crossings unlisted                        Four ``[[crossing]]`` entries for the
+                                                          control port handshake
+levels      The lane's run predates the RTL change        The lane is run again
+record      No row in ``runs/signoff.csv``                A recorded run is due
+=========== ============================================= =========================================
+
+The structure and crossing entries were checked on this database with
+``--only structure`` and ``--only crossings`` (both PASS). Every other
+check passed, DRC and LVS among them. The figures that passed are listed
+below.
+
+==================================== ==================
+Figure                               Value
+==================================== ==================
+Power at TT, workload                343.2 mW (lanes 339.7 mW)
+Cells in the top, placed             15,445
+Cells at both levels                 175,343
+Top cell area                        2,401 um2
+Utilization of the top's core        78.4% (lanes as macros)
+Mutants, all and control             86.7%, 95.0%
+Coverage, lines and branches         99.9%, 99.8%
+Router and DRC markers               0, 0
+==================================== ==================
+
+The own checks on this database read 7.64% of the top's cell area in hold
+buffers (2,518 of ``BUFx2``), an SLVT share of 4.03% at the top and 8.37% in
+the lane, lane utilization 61.1% and channels of 5.38 to 5.42 um
+(``make own-cells own-floorplan``).
+
+3 Second routed run
+===================
+
+The second run starts from synthesis of the RTL of commit e0c2ac4 with the
+strips cut out of the rows and the wider mesh. Its clock tree reads a
+register insertion of 385 to 457 ps at SS with a spread of 72 ps, and
+1,543 hold buffers. It was being routed when this record was written.

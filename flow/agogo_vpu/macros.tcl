@@ -41,10 +41,10 @@ foreach item $lanes {
 # ----------------------------------------------------------------------------
 # Between the core edge and the lanes lie strips one lane-halo wide. A cell
 # placed there is reached only around a lane, and the first routed run showed
-# detours of several hundred um on port hold buffers and ring flops. The
-# strips are blocked, so that only the spine and the channels hold cells.
-# A gap at the south centre keeps room for the clock trunk's first buffer
-# beside the clock pin.
+# detours of several hundred um on port hold buffers and ring flops. The rows
+# in the strips are removed, so that only the spine and the channels hold
+# cells. A gap at the south centre keeps room for the clock trunk's first
+# buffer beside the clock pin.
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 set width  [[[ord::get_db] findMaster vpu_lane] getWidth]
@@ -53,22 +53,36 @@ set west   [expr {round($::env(TOP_LANE_X0) * $dbu)}]
 set east   [expr {$west + round(($columns - 1) * $::env(TOP_LANE_PITCH) * $dbu) + $width}]
 set south  [expr {round($south_y * $dbu)}]
 set north  [expr {round($north_y * $dbu)}]
-
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set gap    [expr {5 * $dbu}]
 
-set strips [list \
-    [list [$core xMin] [$core yMin] [expr {$centre - $gap}] $south] \
-    [list [expr {$centre + $gap}] [$core yMin] [$core xMax] $south] \
-    [list [$core xMin] [expr {$north + $height}] [$core xMax] [$core yMax]] \
-    [list [$core xMin] $south $west [expr {$south + $height}]] \
-    [list [$core xMin] $north $west [expr {$north + $height}]] \
-    [list $east $south [$core xMax] [expr {$south + $height}]] \
-    [list $east $north [$core xMax] [expr {$north + $height}]]]
-foreach strip $strips {
-    lassign $strip x1 y1 x2 y2
-    if {$x2 > $x1 && $y2 > $y1} {
-        odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+set removed 0
+foreach row [$block getRows] {
+    set box  [$row getBBox]
+    set y    [$box yMin]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set keep {}
+    if {$y < $south} {
+        lappend keep [list [expr {$centre - $gap}] [expr {$centre + $gap}]]
+    } elseif {$y >= $north + $height} {
+    } elseif {$y < $south + $height || $y >= $north} {
+        lappend keep [list $west $east]
+    } else {
+        continue
+    }
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    incr removed
+    foreach span $keep {
+        lassign $span x1 x2
+        set x1 [expr {max($x1, [$box xMin])}]
+        set x1 [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+        set sites [expr {(min($x2, [$box xMax]) - $x1) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site $x1 $y $orient HORIZONTAL $sites $step
+        }
     }
 }
-utl::info FLW 962 "[llength $strips] edge strips beside the lanes blocked"
+utl::info FLW 962 "$removed rows cut back to the spine, the channels and the clock gap"
