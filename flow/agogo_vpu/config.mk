@@ -121,6 +121,7 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/legalise.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
