@@ -102,6 +102,27 @@ buffers (2,518 of ``BUFx2``), an SLVT share of 4.03% at the top and 8.37% in
 the lane, lane utilization 61.1% and channels of 5.38 to 5.42 um
 (``make own-cells own-floorplan``).
 
+The flat timing of both levels (``make own-flat-timing own-clock-report``,
+the top's netlist and SPEF of this run with the lane's of its signed-off
+run, every lane linked from its netlist) read the same misses, since they
+lie in the top::
+
+    Mode   Corner  Setup WNS   Setup TNS  Failing   Hold WNS    Hold TNS  Failing
+    func   SS        -434.25    -1861.68        7     -42.15     -107.54        3
+    func   FF        -108.45     -175.33        3    -127.69     -497.91       16
+    shift  SS         742.39        0.00        0     -39.23     -104.61        3
+    shift  FF         957.99        0.00        0    -118.76     -467.53       15
+
+The clock report of the same sessions passed. At SS in func, every flop and
+SRAM clock pin lies between 371.2 and 435.4 ps (limit 600 ps), a skew of
+64.2 ps (limit 100 ps), with each lane's SRAMs 27.3 ps ahead of its flops::
+
+    Group     Clock pin  Flops     Min    Mean     Max SRAM pins     Min    Mean     Max SRAM lead
+    u_lane0       227.7   3508   406.3   422.5   435.4        16   389.0   395.2   403.2      27.3
+    u_lane5       214.1   3508   392.8   409.0   421.8        16   375.4   381.7   389.7      27.3
+    spine            --   3247   371.2   408.0   424.9         0      --      --      --        --
+    cluster              24295   371.2   414.5   435.4        96   375.4   388.2   403.2
+
 3 Second routed run
 ===================
 
