@@ -145,14 +145,14 @@ the registers are given in the interface specification, section 6.
 
 The scan ports sit on the north edge above lane 0. The chains of the six-lane
 cluster are listed below, with the lengths that the scan shift simulation
-read on the clock tree databases (``make scan-shift``).
+read on the first routed databases (``make scan-shift``).
 
 =============== ============== ========== ===================================
 Chains          Clock          Flops      Contents
 =============== ============== ========== ===================================
 0 to 23         ``clk``        877 each   Lane ``L`` holds chains ``4L`` to
                                           ``4L + 3``
-24 to 27        ``clk``        818 each   Spine
+24 to 27        ``clk``        811 to 812 Spine
 28              ``ring_clk``   232        Ring station
 =============== ============== ========== ===================================
 
@@ -160,8 +160,9 @@ Chains          Clock          Flops      Contents
 clocks run at 100 MHz. No chain mixes the two clocks, so the tester may drive
 them from separate sources. The scan flops have only an inverting output, so
 a chain's output is its input delayed by the chain's length and inverted
-once for each flop. The lane chains therefore invert and the spine chains do
-not. Each chain holds at most about 1,000 flops. The clock gates are
+once for each flop and inverter on it. The scan shift simulation gives each
+chain's polarity; on the first routed databases the lane chains and chain 24
+invert, and chains 25 to 28 do not. Each chain holds at most about 1,000 flops. The clock gates are
 enabled while ``scan_en`` is 1.
 
 7 Power

@@ -123,6 +123,13 @@ SRAM clock pin lies between 371.2 and 435.4 ps (limit 600 ps), a skew of
     spine            --   3247   371.2   408.0   424.9         0      --      --      --        --
     cluster              24295   371.2   414.5   435.4        96   375.4   388.2   403.2
 
+The scan shift simulation (``make scan-shift``) shifted all 29 chains of
+this database, with the routed lane's netlist in every lane, and each came
+out at its netlist length and polarity (lanes 877 flops a chain, spine 811
+to 812, ring 232). The four-state simulation (``make four-state``) found no
+unknown control output after reset in the RTL or in these gate netlists.
+Both ran in Icarus, in 188 s and 90 s.
+
 3 Second routed run
 ===================
 
