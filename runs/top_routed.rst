@@ -133,7 +133,99 @@ Both ran in Icarus, in 188 s and 90 s.
 3 Second routed run
 ===================
 
-The second run starts from synthesis of the RTL of commit e0c2ac4 with the
-strips cut out of the rows and the wider mesh. Its clock tree reads a
-register insertion of 385 to 457 ps at SS with a spread of 72 ps, and
-1,543 hold buffers. It was being routed when this record was written.
+The second run started from synthesis of the RTL of commit e0c2ac4, with
+the strip rows removed, the wider mesh and the long legalising reach in the
+global route step (commits e0c2ac4 to fba53e3). Two attempts stopped on the
+way and were mended before it: 6 um mesh straps exceed M8's maximum width
+of 2 um (PDN-0107), and taps left in blocked strips failed the legaliser's
+row check (DPL-0033), which led to removing the rows instead of blocking
+them. The flow's figures by stage are listed below.
+
+=============== ============= ============ ============ ========= ==========
+Stage           Setup WNS     Setup TNS    Overflow     DRC       Time
+=============== ============= ============ ============ ========= ==========
+Clock tree      0             0            --           --        3.3 min
+Global route    0             0            0            --        12 min
+Detailed route  --            --           --           0         69 min
+Final report    +28.6 ps      0            --           0         4.6 min
+=============== ============= ============ ============ ========= ==========
+
+The clock tree placed 1,543 hold buffers, and repair after global routing
+175 more, against 873 in the first run. Detailed routing went from 5,573
+markers after its first pass to 0 after its fifth.
+
+The flat timing of both levels on this database, with the top's and the
+lane's extracted parasitics from their sign-off runs, passed in every mode
+and corner (``make own-flat-timing``)::
+
+    Mode   Corner  Setup WNS   Setup TNS  Failing   Hold WNS    Hold TNS  Failing
+    func   SS          14.35        0.00        0      14.27        0.00        0
+    func   FF         174.50        0.00        0       5.68        0.00        0
+    shift  SS         757.85        0.00        0      14.27        0.00        0
+    shift  FF         972.72        0.00        0       5.68        0.00        0
+
+Its clock report passed too. At SS in func every flop and SRAM clock pin
+lies between 408.9 and 484.1 ps (limit 600 ps), a skew of 75.2 ps (limit
+100 ps)::
+
+    Group     Clock pin  Flops     Min    Mean     Max SRAM pins     Min    Mean     Max SRAM lead
+    u_lane1       269.7   3508   448.3   464.5   477.4        16   431.0   437.2   445.3      27.3
+    u_lane5       247.6   3508   426.3   442.5   455.3        16   408.9   415.2   423.2      27.3
+    spine            --   3247   427.7   439.7   484.1         0      --      --      --        --
+    cluster              24295   426.3   452.3   484.1        96   408.9   427.0   447.3
+
+The own cell checks read 5.36% of the top's cell area in hold buffers
+(1,719) and an SLVT share of 5.19% at the top (``make own-cells``).
+
+4 Sign-off of the second database
+=================================
+
+The full run, with ``--record``, took 35 minutes with twelve jobs and
+ended::
+
+    SIGNOFF FAIL agogo_vpu (not signed off): 23 passed; failed: rtl, slack,
+    levels, record; open: ir, clocks, electrical
+
+``rtl``, ``slack``, ``levels`` and ``record`` failed only on their pending
+rows of the first database, under which nothing failed any more. The
+run reads the pending list at its start, and the rows had been removed
+during it. The real figures of this run are listed below.
+
+==================================== ================================ ==========================
+Figure                               Value                            Limit
+==================================== ================================ ==========================
+Setup slack, func, SS, TT, FF        +26.4, +129.8, +185.4 ps         0
+Hold slack, func, SS, TT, FF         +14.3, +10.9, +4.7 ps            0
+Clock latency (mean), skew at SS     439.7 ps, 61.5 ps                --
+Port skew                            16.6 ps                          30 ps
+Static IR drop, VDD and VSS          3.32%, 3.29% (at lane pins)      2.0% (top share)
+Clock-pin slew at TT                 169.9 ps on 13 pins              60 ps
+Slew at SS                           0.477 ns on 27 pins              0.32 ns
+Power at TT, workload                343.3 mW                         --
+Cells at both levels                 175,246                          --
+Router and DRC markers               0, 0                             0
+Mutants, all and control             86.7%, 95.0%                     85%, 70%
+Coverage, lines and branches         99.9%, 99.8%                     90%
+==================================== ================================ ==========================
+
+Every check but ``ir``, ``clocks`` and ``electrical`` passed, DRC (with
+167,552 markers in rules that stock blocks break too, which the tool does
+not judge), LVS, equivalence with the synthesized netlist, rtl, crossings,
+structure and levels among them. The three open checks and their causes
+are listed below. They stand in ``signoff/pending``.
+
+- ``ir``. Spine cells see 7.6 to 8.8 mV (1.1 to 1.3%), but the lanes' supply
+  pins see up to 23.2 mV. The two lanes of the west column read 9 to 13 mV
+  and the other four 20 to 23 mV, with the same bumps above each column, so
+  the path from the mesh into the lanes' M6 pins, not the mesh itself, is
+  the first suspect. The next pass looks at the M6 to M7 vias over each
+  lane column, where the M7 straps (10.8 um pitch) and the lane columns
+  (115.56 um pitch) fall differently.
+- ``clocks``. 13 flops behind the clock gate of scoreboard slot 0 see
+  169.9 ps of clock slew at TT. The tool's tree below that gate was built
+  without a slew bound.
+- ``electrical``. 27 pins at SS, 3 at TT and FF, exceed 0.32 ns of slew,
+  the worst a scan input in the store window (0.477 ns).
+
+A second full run with the pending list corrected was started at the
+end of the session; see the table of runs for its verdict.
