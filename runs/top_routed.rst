@@ -174,6 +174,11 @@ lies between 408.9 and 484.1 ps (limit 600 ps), a skew of 75.2 ps (limit
     spine            --   3247   427.7   439.7   484.1         0      --      --      --        --
     cluster              24295   426.3   452.3   484.1        96   408.9   427.0   447.3
 
+The scan shift simulation shifted all 29 chains of this database with the
+routed lane in every lane, each at its netlist length and polarity (217 s),
+and the four-state simulation found no unknown control output after reset
+in the RTL or the gate netlists.
+
 The own cell checks read 5.36% of the top's cell area in hold buffers
 (1,719) and an SLVT share of 5.19% at the top (``make own-cells``).
 
