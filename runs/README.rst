@@ -23,5 +23,5 @@ lane_routed                 dfe9bdd      GDS, sign-off  +0.024  0       +0.003  
 top_routed, first           03f4912      global route   -0.435  -2.168  --      0          --    --
 top_routed, first           03f4912      GDS, sign-off  -0.427  -1.802  -0.128  --         0     2,401
 top_routed, second          fba53e3      global route   0       0       --      0          --    --
-top_routed, second          fba53e3      GDS, sign-off  +0.026  0       +0.005  --         0     2,337
+top_routed, second          fba53e3      GDS, OPEN      +0.026  0       +0.005  --         0     2,337
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

@@ -232,5 +232,10 @@ are listed below. They stand in ``signoff/pending``.
 - ``electrical``. 27 pins at SS, 3 at TT and FF, exceed 0.32 ns of slew,
   the worst a scan input in the store window (0.477 ns).
 
-A second full run with the pending list corrected was started at the
-end of the session; see the table of runs for its verdict.
+A second full run on the same database, with the pending list corrected,
+took 31 minutes with fourteen jobs and ended::
+
+    SIGNOFF OPEN agogo_vpu (not signed off): 27 passed; open: ir, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check found the figures within the recorded ones.
