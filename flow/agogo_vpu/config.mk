@@ -62,14 +62,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/vpu_lane_typical.l
 # Lane columns at a pitch of 115.56 um (a 110.16 um lane and a 5.4 um
 # channel) from x = 2.16 um, as many as half the lanes that the RTL builds
 # (LANES), with 2.16 um margins; the south row from y = 2.16 um, a spine of
-# 185 rows (49.95 um) and the north row above it: 241.11 um in all.
+# 185 rows (49.95 um) and the north row above it: 263.25 um in all.
 TOP_LANES   ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' $(PROJECT_ROOT)/rtl/top/agogo_vpu.sv)
 TOP_COLUMNS := $(shell echo $$(( ($(TOP_LANES) + 1) / 2 )))
 TOP_WIDTH   := $(shell awk 'BEGIN { printf "%.2f", 4.32 + $(TOP_COLUMNS) * 115.56 - 5.4 }')
 TOP_CORE_X1 := $(shell awk 'BEGIN { printf "%.2f", $(TOP_WIDTH) - 1.08 }')
 
-export DIE_AREA  = 0 0 $(TOP_WIDTH) 241.11
-export CORE_AREA = 1.08 1.08 $(TOP_CORE_X1) 240.03
+export DIE_AREA  = 0 0 $(TOP_WIDTH) 263.25
+export CORE_AREA = 1.08 1.08 $(TOP_CORE_X1) 262.17
 
 export TOP_LANE_X0      = 2.16
 export TOP_LANE_PITCH   = 115.56
@@ -94,7 +94,7 @@ export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
 # The port buffers of the ring and scan pins above lane 0 are inserted at
-# their pins and legalised into the spine, a lane's height (93 um) away,
+# their pins and legalised into the spine, a lane's height (104 um) away,
 # since the strips beside the lanes hold no cells.
 export TOP_LEGALISE_REACH     = 120
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(TOP_LEGALISE_REACH) $(TOP_LEGALISE_REACH)}
@@ -109,11 +109,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree keeps its buffers off the lanes, where no row is near enough for
 # legalisation. PRE_CTS_TCL builds the trunk, taps and roots and adds
 # -clk_nets with the nets below them.
+# Clustered by buffer load alone, a scoreboard clock gate's leaf spanned
+# 116 um and its flops saw 170 ps of clock slew at TT (limit 60 ps).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# Routed slew on the spine's long nets came out up to 49% above the limit
+# that repair met at global route (0.477 ns against 0.32 ns at SS).
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -26,6 +26,60 @@ foreach bterm [$block getBTerms] {
 move_into_box west_ports [boundary_cells $west_ports] \
     [list $core_left $spine_bottom [expr {$core_left + 40.0}] $spine_top]
 
+# ----------------------------------------------------------------------------
+# Cells over the lanes
+# ----------------------------------------------------------------------------
+# Global placement leaves some cells over a lane or in the edge strips,
+# where no row is, mostly ring station cells drawn to the north pins.
+# Legalised only after the repair step, they moved up to 95 um and left
+# their nets over the slew limit. They go to the nearest spine edge now,
+# ahead of repair.
+set spine_low  [expr {round($spine_bottom * $dbu)}]
+set spine_high [expr {round($spine_top * $dbu)}]
+set row_step   [expr {round(0.27 * $dbu)}]
+set lane_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend lane_spans [list [$box xMin] [$box xMax]]
+    }
+}
+set lane_spans [lsort -unique -integer -index 0 $lane_spans]
+set channels {}
+for {set column 1} {$column < [llength $lane_spans]} {incr column} {
+    lappend channels [list [lindex $lane_spans [expr {$column - 1}] 1] [lindex $lane_spans $column 0]]
+}
+set stranded 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cx  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy  [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cy >= $spine_low && $cy < $spine_high} {
+        continue
+    }
+    set in_channel 0
+    foreach channel $channels {
+        if {$cx > [lindex $channel 0] && $cx < [lindex $channel 1]} {
+            set in_channel 1
+        }
+    }
+    if {$in_channel} {
+        continue
+    }
+    if {$cy >= $spine_high} {
+        set y [expr {$spine_high - [$master getHeight] - 2 * $row_step}]
+    } else {
+        set y [expr {$spine_low + 2 * $row_step}]
+    }
+    $inst setLocation [$box xMin] $y
+    incr stranded
+}
+utl::info FLW 914 "$stranded cells over the lanes moved to the spine edges"
+
 # scan chains
 # The chains after the lanes' own (four a lane) hold the spine's flops: all
 # but the last on clk, split by x, and the last on ring_clk. Each starts and
@@ -67,6 +121,63 @@ for {set part 0} {$part < $core_chains} {incr part} {
 }
 scan_connect_chain [scan_serpentine $ring_flops $band] "scan_in\[$ring_chain\]" \
     "scan_out\[$ring_chain\]" BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# North port buffers
+# ----------------------------------------------------------------------------
+# The ring and scan pins stand on the north edge above lane 0, a lane's
+# height from the spine. Each port gets one buffer in the spine's top rows
+# straight below its pin, so that the pin's wire crosses the lane on M7
+# and the spine's own wiring starts from a driven net. Placed anywhere
+# else, the buffers landed in the channel tops or the spine's south rows
+# and left 27 pins over the slew limit at SS in the second routed top.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set row_y [expr {round(($spine_top - 1.08) * $dbu)}]
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(ring_|scan_)} [$bterm getName]] || [$bterm getName] eq "ring_clk"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set sinks [$net getITerms]
+        set cell  [[lindex $sinks 0] getInst]
+        if {[llength $sinks] != 1 || [scan_pass_input $cell] eq "" || [scan_is_flop $cell]} {
+            set cell [odb::dbInst_create $block $port_master "north_port_[string map {[ _ ] {}} [$bterm getName]]"]
+            set inner [odb::dbNet_create $block "north_port_[string map {[ _ ] {}} [$bterm getName]]_net"]
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $inner
+        }
+    } else {
+        set driver [$net getFirstOutput]
+        set cell   [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+        if {$cell eq "" || [scan_pass_input $cell] eq "" || [llength [$net getITerms]] != 1} {
+            set cell [odb::dbInst_create $block $port_master "north_port_[string map {[ _ ] {}} [$bterm getName]]"]
+            set inner [odb::dbNet_create $block "north_port_[string map {[ _ ] {}} [$bterm getName]]_net"]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$cell findITerm A] connect $inner
+            [$cell findITerm Y] connect $net
+        }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [[$cell getMaster] getWidth] / 2, [$core xMin]), \
+        [$core xMax] - [[$cell getMaster] getWidth])}]
+    $cell setLocation $x $row_y
+    $cell setPlacementStatus PLACED
+    incr moved
+}
+utl::info FLW 913 "north ports: $moved buffers in the spine's top rows"
 
 # supplies of the buffers added since the grid
 global_connect

@@ -59,11 +59,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline 110.16 x 93.42 um (2040 sites by 346 rows): the first synthesis
-# gave 5,606 um2 of cells and banks, 57% of this core. The width holds the
-# four bank pairs; the outline is fixed again from the placed area.
-export DIE_AREA  = 0 0 110.16 93.42
-export CORE_AREA = 1.08 1.08 109.08 92.34
+# Frozen outline 110.16 x 104.49 um (2040 sites by 379 rows): 54% of the
+# core holds the first routed lane's 5,967.5 um2 of cells and banks. The
+# width holds the four bank pairs.
+export DIE_AREA  = 0 0 110.16 104.49
+export CORE_AREA = 1.08 1.08 109.08 103.41
 
 export FOOTPRINT_TCL       = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
