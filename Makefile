@@ -8,6 +8,7 @@ PYTHON      ?= python3
 BUILD       ?= build
 CORES       ?= 4
 SIGNOFF     ?= signoff
+SIGNOFF_ARGS ?=
 FAULTS      := $(BUILD)/ci/faults
 
 include flow/Makefile.flow
@@ -114,14 +115,15 @@ handoff: final
 # ----------------------------------------------------------------------------
 # Every step runs even when one fails, so that one run shows every miss.
 # The lane's sign-off runs beside the top's flow, which needs only the
-# lane's views. The wall time goes to $(BUILD)/signoff_wall.txt.
+# lane's views. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
+# that moves the figures. The wall time goes to $(BUILD)/signoff_wall.txt.
 signoff:
 	start=$$(date +%s); status=0; mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory lane-final lane-views || status=1; \
-	$(SIGNOFF) run signoff/vpu_lane.toml -j $(CORES) > $(BUILD)/signoff_vpu_lane.log 2>&1 & lane=$$!; \
+	$(SIGNOFF) run signoff/vpu_lane.toml -j $(CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_vpu_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait $$lane || status=1; tail -n 40 $(BUILD)/signoff_vpu_lane.log; \
-	$(SIGNOFF) run signoff/agogo_vpu.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/agogo_vpu.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift four-state own-checks || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee $(BUILD)/signoff_wall.txt; \
 	exit $$status

@@ -131,6 +131,8 @@ scan_connect_chain [scan_serpentine $ring_flops $band] "scan_in\[$ring_chain\]" 
 # and the spine's own wiring starts from a driven net. Placed anywhere
 # else, the buffers landed in the channel tops or the spine's south rows
 # and left 27 pins over the slew limit at SS in the second routed top.
+# The pin's net is kept from repair, whose buffers on it would stand over
+# the lane, beyond the reach of the repair step's own legalisation.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set row_y [expr {round(($spine_top - 1.08) * $dbu)}]
 set core  [$block getCoreArea]
@@ -170,6 +172,7 @@ foreach bterm [$block getBTerms] {
             [$cell findITerm Y] connect $net
         }
     }
+    $net setDoNotTouch 1
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [[$cell getMaster] getWidth] / 2, [$core xMin]), \
         [$core xMax] - [[$cell getMaster] getWidth])}]
