@@ -24,4 +24,6 @@ top_routed, first           03f4912      global route   -0.435  -2.168  --      
 top_routed, first           03f4912      GDS, sign-off  -0.427  -1.802  -0.128  --         0     2,401
 top_routed, second          fba53e3      global route   0       0       --      0          --    --
 top_routed, second          fba53e3      GDS, OPEN      +0.026  0       +0.005  --         0     2,337
+frozen_pass (lane)          8be0009      GDS, sign-off  +0.022  0       +0.006  --         0     4,104
+frozen_pass (top)           f8ab19a      final, no GDS  +0.003  0       +0.003  0          --    2,326
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========
