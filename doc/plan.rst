@@ -418,10 +418,13 @@ the spine flops near it. Each lane builds its own tree from its clock pin,
 which sits at the center of its spine edge.
 
 With six lanes the cluster has three columns, and the south-center pin lies
-under the middle south lane instead of a channel. The trunk therefore runs
-straight up over that lane on M7, which the lanes do not use (120 um). A
-route through a side channel would be about 209 um long and would put the
-taps at unequal distances. Below each tap, the spine's ungated flops and its
+under the middle south lane instead of a channel. A trunk straight up over
+that lane on M7, which the lanes do not use, would be about 120 um long, but
+global routing gives the vertical layers over a lane no capacity, so every
+routed top took the trunk along the south edge and up the channel west of
+that lane instead. The first trunk buffer therefore stands at the foot of
+that channel, about 58 um from the pin, and the second at the spine center;
+the taps stay at equal distances from the second. Below each tap, the spine's ungated flops and its
 clock gates have separate roots, so that each group can be delayed on its
 own. After the tree, each lane (its pin arrival plus the middle of the lane
 view's clock latency), each flop root and each clock gate is padded with

@@ -115,10 +115,13 @@ foreach iterm $gates {
 # Trunk
 # ----------------------------------------------------------------------------
 # The clock pin sits at the centre of the south edge, which with an odd
-# number of columns lies under the middle south lane, not at a channel. The
-# trunk crosses that lane on M7, where the lanes have no wiring, straight up
-# to the spine centre: a buffer on the first row beside the pin and one at
-# the spine centre, about 120 um apart.
+# number of columns lies under the middle south lane, not at a channel.
+# Global routing gives the vertical layers over a lane no capacity, so the
+# trunk could not cross that lane on M7 as planned: in the routed tops it
+# ran along the south edge to the channel west of the lane and up it. The
+# first buffer therefore stands at the foot of that channel, about 58 um
+# from the pin (the strip south of the lanes holds no row), and drives the
+# channel and the spine to the second buffer at the spine centre.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer   BUFx12_ASAP7_75t_L
 set lane_buffer  BUFx8_ASAP7_75t_L
@@ -126,9 +129,14 @@ set root_buffer  BUFx8_ASAP7_75t_L
 
 set port_box [$clock_port getBBox]
 set trunk_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set first_row [[$block getCoreArea] yMin]
 
-set buffer [clock_buffer_insert clock_trunk_pin $trunk_buffer $trunk_x $first_row $clock_net {}]
+set lane_master [[ord::get_db] findMaster vpu_lane]
+set pitch       [expr {round($::env(TOP_LANE_PITCH) * $dbu)}]
+set lane_x0     [expr {round($::env(TOP_LANE_X0) * $dbu)}]
+set column      [expr {int(($trunk_x - $lane_x0) / $pitch)}]
+set channel_x   [expr {$lane_x0 + $column * $pitch - ($pitch - [$lane_master getWidth]) / 2}]
+set foot_y      [expr {round($::env(TOP_SOUTH_ROW_Y) * $dbu)}]
+set buffer [clock_buffer_insert clock_trunk_pin $trunk_buffer $channel_x $foot_y $clock_net {}]
 set buffer [clock_buffer_insert clock_trunk_centre $trunk_buffer $trunk_x $spine_centre \
     [[buffer_pin $buffer output] getNet] {}]
 set centre_net [[buffer_pin $buffer output] getNet]

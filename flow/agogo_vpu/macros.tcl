@@ -43,8 +43,10 @@ foreach item $lanes {
 # placed there is reached only around a lane, and the first routed run showed
 # detours of several hundred um on port hold buffers and ring flops. The rows
 # in the strips are removed, so that only the spine and the channels hold
-# cells. A gap at the south centre keeps room for the clock trunk's first
-# buffer beside the clock pin.
+# cells. The south strip keeps no row at all: the frozen outline's strip is
+# four rows tall and lies under the south lanes' halo, so that the M5 straps
+# there never reach M7 and a row kept there had its VDD rail cut off from
+# the grid (PSM-0069 in the final report of the first frozen-outline run).
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 set width  [[[ord::get_db] findMaster vpu_lane] getWidth]
@@ -53,8 +55,6 @@ set west   [expr {round($::env(TOP_LANE_X0) * $dbu)}]
 set east   [expr {$west + round(($columns - 1) * $::env(TOP_LANE_PITCH) * $dbu) + $width}]
 set south  [expr {round($south_y * $dbu)}]
 set north  [expr {round($north_y * $dbu)}]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set gap    [expr {5 * $dbu}]
 
 set removed 0
 foreach row [$block getRows] {
@@ -64,7 +64,6 @@ foreach row [$block getRows] {
     set step [$site getWidth]
     set keep {}
     if {$y < $south} {
-        lappend keep [list [expr {$centre - $gap}] [expr {$centre + $gap}]]
     } elseif {$y >= $north + $height} {
     } elseif {$y < $south + $height || $y >= $north} {
         lappend keep [list $west $east]
@@ -85,4 +84,4 @@ foreach row [$block getRows] {
         }
     }
 }
-utl::info FLW 962 "$removed rows cut back to the spine, the channels and the clock gap"
+utl::info FLW 962 "$removed rows cut back to the spine and the channels"

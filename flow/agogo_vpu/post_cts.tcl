@@ -17,6 +17,83 @@ set block  [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+# The tree builder leaves the small trees behind the clock gates unclustered:
+# in the first frozen-outline run one scoreboard gate's leaf buffer drove 19
+# flops over 62 um, and 63 clock pins saw up to 103 ps of slew at TT (limit
+# 60 ps). A leaf whose loads span more than the reach below is split by x
+# into groups of at most 12 loads, each within half the reach in x and in
+# y, and each group after the first gets a copy of the leaf buffer on the
+# same input net, at the group's centre. No stage is added, so the gate's arrival stays about where it was;
+# the balance below measures it again.
+set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set leaf_most  12
+set leaf_nets  0
+set leaf_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set leaf  [$driver getInst]
+    set input [[buffer_pin $leaf input] getNet]
+    set loads {}
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock] || [is_buffer [$iterm getInst]]} {
+            set plain 0
+            break
+        }
+        lappend loads [list {*}[iterm_location $iterm] $iterm]
+    }
+    if {!$plain || [llength $loads] < 2 || $input eq "NULL"} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $leaf_reach} {
+        continue
+    }
+    set groups {}
+    set group  {}
+    foreach load [lsort -integer -index 0 $loads] {
+        if {[llength $group]} {
+            set gy [lmap l [concat $group [list $load]] {lindex $l 1}]
+            if {[llength $group] >= $leaf_most ||
+                [lindex $load 0] - [lindex $group 0 0] > $leaf_reach / 2 ||
+                [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $leaf_reach / 2} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $load
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr leaf_nets
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set x [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}[lmap l $group {lindex $l 0}]]) / [llength $group]}]]}]
+        set y [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]]) / [llength $group]}]]}]
+        clock_buffer_insert "[$leaf getName]_split$index" [[$leaf getMaster] getName] $x $y $input \
+            [lmap l $group {lindex $l 2}]
+        incr index
+        incr leaf_cells
+    }
+}
+utl::info FLW 990 "$leaf_nets wide clock leaves split with $leaf_cells copies of their buffers"
+
+# ----------------------------------------------------------------------------
 # Balance groups
 # ----------------------------------------------------------------------------
 # A group is a place where the tree can be slowed: a lane's buffer, the root
