@@ -42,10 +42,10 @@ The clocks and resets to provide are listed below.
 Port         Requirement                      Edge
 ============ ================================ ===================================
 clk          1.25 ns in func, 10 ns in shift  South edge, center, on M7
-ring_clk     10 ns, asynchronous to ``clk``   North edge, above lane 0
+ring_clk     10 ns, asynchronous to ``clk``   North edge, between lanes 0, 1
 rst_n        Active low, synchronous to       West edge
              ``clk``, at least 32 cycles
-ring_rst_n   Active low, synchronous to       North edge, above lane 0
+ring_rst_n   Active low, synchronous to       North edge, between lanes 0, 1
              ``ring_clk``, at least 8 cycles
 ============ ================================ ===================================
 
@@ -143,7 +143,7 @@ the registers are given in the interface specification, section 6.
 6 Scan
 ======
 
-The scan ports sit on the north edge above lane 0. The chains of the six-lane
+The scan ports sit on the north edge above the channel between lanes 1 and 2. The chains of the six-lane
 cluster are listed below, with the lengths that the scan shift simulation
 read on the first routed databases (``make scan-shift``).
 

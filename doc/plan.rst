@@ -523,9 +523,14 @@ link (266), the store link (272) and ``rst_n``. Pins on the west edge must be
 on horizontal layers. At two-track spacing M4 (48 nm pitch) gives 50 um /
 96 nm = 520 places and M6 (64 nm pitch) gives 50 um / 128 nm = 390. M4 alone
 is too few, and M4 and M6 together give 910 places for 646 pins, so the west
-pins are spread over both layers. The ring and scan pins sit on the north
-edge above lane 0 and reach the spine on M7 over the lane. The clock pin is
-at the center of the south edge on M7.
+pins are spread over both layers. The ring pins sit on the north edge above
+the channel between lanes 0 and 1, and the scan pins above the channel
+between lanes 1 and 2, on M7, M5 and M3 in turn, each with a buffer in the
+top rows of its channel. The first plan put them above lane 0, reaching the
+spine on M7 over the lane, but global routing gives the vertical layers over
+a lane no capacity: in the first frozen-outline run it took those pin wires
+around the lane, up to 240 um, and their drivers missed the slew limit. The
+clock pin is at the center of the south edge on M7.
 
 The lanes route no higher than M6, so the top's east-west wires run only in
 the spine. Just east of the first lane pair, about 920 top-level signals

@@ -125,18 +125,22 @@ scan_connect_chain [scan_serpentine $ring_flops $band] "scan_in\[$ring_chain\]" 
 # ----------------------------------------------------------------------------
 # North port buffers
 # ----------------------------------------------------------------------------
-# The ring and scan pins stand on the north edge above lane 0, a lane's
-# height from the spine. Each port gets one buffer in the spine's top rows
-# straight below its pin, so that the pin's wire crosses the lane on M7
-# and the spine's own wiring starts from a driven net. Placed anywhere
-# else, the buffers landed in the channel tops or the spine's south rows
-# and left 27 pins over the slew limit at SS in the second routed top.
-# The pin's net is kept from repair, whose buffers on it would stand over
-# the lane, beyond the reach of the repair step's own legalisation.
+# The ring and scan pins stand on the north edge above the channels between
+# the north lanes (pins.tcl). Each port gets one buffer in the top rows of
+# its channel, under its pin, so that the pin's wire is short and the long
+# wire down the channel to the spine is driven by a cell of the design. In
+# the first frozen-outline run the pins stood above lane 0 with their
+# buffers in the spine's top rows, and global routing took the pin wires
+# around the lane (up to 240 um). The pin's net is kept from repair.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set row_y [expr {round(($spine_top - 1.08) * $dbu)}]
-set core  [$block getCoreArea]
+set row_step  [expr {round(0.27 * $dbu)}]
+set site_step [expr {round(0.054 * $dbu)}]
+set north_top [expr {round(($spine_top + [lane_height]) * $dbu) - $row_step}]
+set lane_step [expr {round($::env(TOP_LANE_PITCH) * $dbu)}]
+set lane_x0   [expr {round($::env(TOP_LANE_X0) * $dbu)}]
+set lane_dx   [[[ord::get_db] findMaster vpu_lane] getWidth]
 set moved 0
+set placed_in [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp {^(ring_|scan_)} [$bterm getName]] || [$bterm getName] eq "ring_clk"} {
         continue
@@ -174,13 +178,30 @@ foreach bterm [$block getBTerms] {
     }
     $net setDoNotTouch 1
     set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [[$cell getMaster] getWidth] / 2, [$core xMin]), \
-        [$core xMax] - [[$cell getMaster] getWidth])}]
-    $cell setLocation $x $row_y
-    $cell setPlacementStatus PLACED
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    dict lappend placed_in [expr {round(double($pin_x - $lane_x0) / $lane_step)}] [list $pin_x $cell]
     incr moved
 }
-utl::info FLW 913 "north ports: $moved buffers in the spine's top rows"
+# Within a channel the buffers fill its top rows from the west, in the order
+# of their pins.
+dict for {channel cells} $placed_in {
+    set right [expr {$lane_x0 + $channel * $lane_step}]
+    set left  [expr {$right - ($lane_step - $lane_dx) + $site_step}]
+    set x     $left
+    set y     $north_top
+    foreach item [lsort -integer -index 0 $cells] {
+        set cell  [lindex $item 1]
+        set width [[$cell getMaster] getWidth]
+        if {$x + $width > $right - $site_step} {
+            set x $left
+            set y [expr {$y - $row_step}]
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set x [expr {$x + $width + $site_step}]
+    }
+}
+utl::info FLW 913 "north ports: $moved buffers in the channels' top rows"
 
 # supplies of the buffers added since the grid
 global_connect
