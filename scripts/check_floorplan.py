@@ -39,7 +39,7 @@ TARGETS = {
         "lane_keepout_um": 0.5,
         "clock_layer": "M7",
         "west_layers": {"M4", "M6"},
-        "north_layer": "M7",
+        "north_layers": {"M3", "M5", "M7"},
         "clock_offset_um": 1.0,
         "chain_flops": 1000,
     },
@@ -434,7 +434,8 @@ def check_top(block, target):
     centre = (die.xMin() + die.xMax()) / 2
     spine_low = max((s.getBBox().yMax() for s in south), default=die.yMin())
     spine_high = min((n.getBBox().yMin() for n in north), default=die.yMax())
-    lane0 = north[0].getBBox() if north else die
+    north_boxes = sorted((n.getBBox() for n in north), key=lambda b: b.xMin())
+    north_channels = [(a.xMax(), b.xMin()) for a, b in zip(north_boxes, north_boxes[1:])]
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -454,8 +455,9 @@ def check_top(block, target):
             if edge != "left" or layer not in target["west_layers"] or not spine_low <= box.yMin() <= spine_high:
                 fail(f"pin {name} on {edge} edge, {layer}, outside the spine's west end")
         elif NORTH_PORT.match(name):
-            if edge != "top" or layer != target["north_layer"] or not lane0.xMin() <= box.xMin() <= lane0.xMax():
-                fail(f"pin {name} on {edge} edge, {layer}, not above lane 0")
+            above = any(left <= box.xMin() and box.xMax() <= right for left, right in north_channels)
+            if edge != "top" or layer not in target["north_layers"] or not above:
+                fail(f"pin {name} on {edge} edge, {layer}, not above a channel between north lanes")
         else:
             fail(f"pin {name} belongs to no interface of the plan")
     if len(failures) == before:
