@@ -25,8 +25,10 @@ set corner [lindex $::env(CORNERS) 0]
 # 60 ps). A leaf whose loads span more than the reach below is split by x
 # into groups of at most 12 loads, each within half the reach in x and in
 # y, and each group after the first gets a copy of the leaf buffer on the
-# same input net, at the group's centre. No stage is added, so the gate's arrival stays about where it was;
-# the balance below measures it again.
+# same input net, at the group's centre. No stage is added, so the gate's
+# arrival stays about where it was; the balance below measures it again. The second frozen-outline trial left
+# 30 pins at up to 99.9 ps: their leaf also fed one of the tree builder's
+# dummy loads, and a leaf with a buffer among its loads was not split.
 set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 set leaf_most  12
 set leaf_nets  0
@@ -47,9 +49,19 @@ foreach net [$block getNets] {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
-        if {[[[$iterm getInst] getMaster] isBlock] || [is_buffer [$iterm getInst]]} {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
             set plain 0
             break
+        }
+        # A buffer that drives nothing is the tree builder's dummy load
+        # (clkload*) and counts as a load; one that drives a net is a stage.
+        if {[is_buffer $load]} {
+            set below [[buffer_pin $load output] getNet]
+            if {$below ne "NULL" && [llength [$below getITerms]] > 1} {
+                set plain 0
+                break
+            }
         }
         lappend loads [list {*}[iterm_location $iterm] $iterm]
     }
@@ -91,7 +103,7 @@ foreach net [$block getNets] {
         incr leaf_cells
     }
 }
-utl::info FLW 990 "$leaf_nets wide clock leaves split with $leaf_cells copies of their buffers"
+utl::info FLW 984 "$leaf_nets wide clock leaves split with $leaf_cells copies of their buffers"
 
 # ----------------------------------------------------------------------------
 # Balance groups
