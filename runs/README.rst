@@ -26,4 +26,6 @@ top_routed, second          fba53e3      global route   0       0       --      
 top_routed, second          fba53e3      GDS, OPEN      +0.026  0       +0.005  --         0     2,337
 frozen_pass (lane)          8be0009      GDS, sign-off  +0.022  0       +0.006  --         0     4,104
 frozen_pass (top)           f8ab19a      final, no GDS  +0.003  0       +0.003  0          --    2,326
+make_signoff (lane)         6cb2a27      GDS, sign-off  +0.022  0       +0.006  --         0     4,104
+make_signoff (top)          6cb2a27      GDS, FAIL      +0.041  0       +0.002  0          0     2,400
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

@@ -25,8 +25,9 @@ Invocation  Commit    Wall time  Result
                                  report, which stopped, so the top has no GDS
 =========== ========= ========== ==========================================================
 
-No single uninterrupted run of ``make signoff`` from a clean checkout has
-been recorded, so its wall time is still open. The sum of the two
+No single uninterrupted run of ``make signoff`` from a clean checkout was
+recorded here; one is recorded since (run record "one uninterrupted make
+signoff", 233.7 min). The sum of the two
 invocations (222 min) overstates it, since the top's synthesis and
 floorplan were not repeated while the lane's sign-off was.
 
@@ -46,8 +47,9 @@ check::
 
 The rows kept in the 10 um gap at the south centre, for the clock trunk's
 first buffer, have rails that no strap reaches in the frozen outline (34
-pins, edge cells and fill). The final stage therefore wrote no GDS. This is
-not fixed yet.
+pins, edge cells and fill). The final stage therefore wrote no GDS. The
+rows are gone since commit 9740a2c (run record "one uninterrupted make
+signoff").
 
 3 Lane
 ======
