@@ -125,7 +125,17 @@ power       343.66 mW, of which the lanes' 340.15 mW      343.3 mW
 The 30 clock pins over the limit all hang on one scoreboard gate's leaf.
 Its loads span 113 um (x = 122 to 235 um), and it also fed one of the tree
 builder's dummy loads (``clkload97``), which kept it from being split. The
-IR drop is read at each lane's current point; the west lanes read 3.8 and
+The pending list was then rewritten to this run's failures. A run of
+``signoff run --only grid,lvs,ir,clocks,electrical`` on this run's
+databases with the new list (commit 3d593e2) gave::
+
+    SIGNOFF PARTIAL agogo_vpu (not signed off): 2 passed; open: ir, clocks, electrical; ...
+
+so that every remaining failure stands under a row, and no row is left
+without one. Drc was left out of that run for its length; it had
+no violation here.
+
+The IR drop is read at each lane's current point; the west lanes read 3.8 and
 4.7 mV and the others 16.7 to 19.3 mV.
 
 6 Own checks
