@@ -180,6 +180,9 @@ their own, led to this one:
 
 A third trial, from the clock tree with dummy loads counted among a leaf's
 loads (post_cts.tcl, after commit 6cb2a27), split 26 leaves with 50 copies
-on the placed database of this run. Its detailed route at low priority had
-not finished when this record was written; its clock slew is not measured.
-
+on the placed database of this run and routed to GDS (8 threads, detailed
+route from 4,920 violations to 0). ``signoff run --only
+clocks,electrical`` on it, with the pending list of commit 6cb2a27, read
+clock-pin slew 89.9 ps at TT on 26 pins (worst behind the scoreboard's slot
+1 gate now) and no electrical miss, so its electrical row failed as stale.
+Its other checks were not run. The clock slew stays open.
