@@ -59,3 +59,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_dense_elements_per_lane_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 90980.0
