@@ -9,8 +9,9 @@ Agogo-VPU integration notes
 1 Views
 =======
 
-Agogo-VPU is delivered as the hardened top level ``agogo_vpu`` with six
-hardened lanes ``vpu_lane`` inside it. ``make handoff`` builds the hand-off
+Agogo-VPU is delivered as the hardened top level ``agogo_vpu``, a die of
+345.6 x 263.25 um, with six hardened lanes ``vpu_lane`` (``u_lane0`` to
+``u_lane5``) inside it. ``make handoff`` builds the hand-off
 views of both levels from the routed databases and places them under
 ``build/handoff/``. The views are listed below.
 
@@ -42,11 +43,12 @@ The clocks and resets to provide are listed below.
 Port         Requirement                      Edge
 ============ ================================ ===================================
 clk          1.25 ns in func, 10 ns in shift  South edge, center, on M7
-ring_clk     10 ns, asynchronous to ``clk``   North edge, between lanes 0, 1
+ring_clk     10 ns, asynchronous to ``clk``   North edge, over the channel
+                                              between lanes 0 and 1
 rst_n        Active low, synchronous to       West edge
              ``clk``, at least 32 cycles
-ring_rst_n   Active low, synchronous to       North edge, between lanes 0, 1
-             ``ring_clk``, at least 8 cycles
+ring_rst_n   Active low, synchronous to       North edge, over the channel
+             ``ring_clk``, at least 8 cycles  between lanes 0 and 1
 ============ ================================ ===================================
 
 ``clk`` comes from the core's clock spine. Inside the cluster the insertion
@@ -177,8 +179,9 @@ The static IR drop limit of 3% per rail is split as 1.0% inside a lane and
 2.0% in the top, since the two drops add. The top's drop is computed from
 feed points that model the bumps, at the power of the testbench's workload
 run, with each lane drawing the power of its own signed-off run at its M6
-supply pins. The SRAMs are counted at 1.5 mW each, 12 mW per lane. The whole
-3% is thus used between the feed points and the cells. A chip grid that adds
+supply pins. The SRAMs are counted at 1.5 mW each, 12 mW per lane and
+72 mW for the cluster's 48. The whole 3% is thus used between the feed
+points and the cells. A chip grid that adds
 a drop above those points must take it from the same 3%, or supply the
 feed points directly.
 

@@ -332,8 +332,8 @@ does not see the mask. A load with ``vl = 0`` moves none. Beats are assigned
 to loads in the order of the loads' acceptance, without gaps: the first
 ``ceil(vl / LANES)`` beats go to the oldest load that still expects beats.
 Beat ``k`` of a load carries elements ``k x LANES + j`` in position ``j``
-for ``j < LANES``. Positions ``LANES`` to 7 are ignored, and so are
-positions at or beyond ``vl`` in the last beat.
+for ``j < LANES``. Positions ``LANES`` to 7 (6 and 7 with six lanes) are
+ignored, and so are positions at or beyond ``vl`` in the last beat.
 
 Element ``i`` of ``vd`` is written with the beat's data only if it is active
 and its present bit is set. Otherwise it keeps its old value.
@@ -374,11 +374,12 @@ not registered: it acts in the cycle in which it arrives.
 A store sends, in increasing order of ``k``, one beat for each beat index
 ``k`` that holds at least one active element, and only those. Mask bit
 ``j`` is set exactly for the active elements. Data bits of positions whose
-mask bit is clear carry no meaning. The last beat has ``lsu_st_last`` set.
-A store with no active element (``vl = 0``, or an all-zero mask) sends one
-beat with index 0, a zero mask and ``lsu_st_last`` set. Beats of two stores
-never interleave, and stores leave in the order of acceptance. Rejected
-stores move no beats.
+mask bit is clear carry no meaning. Positions ``LANES`` to 7 (6 and 7 with
+six lanes) always have a clear mask bit and zero data. The last beat has
+``lsu_st_last`` set. A store with no active element (``vl = 0``, or an
+all-zero mask) sends one beat with index 0, a zero mask and ``lsu_st_last``
+set. Beats of two stores never interleave, and stores leave in the order of
+acceptance. Rejected stores move no beats.
 
 6 Control ring
 ==============
@@ -448,7 +449,7 @@ The registers are listed below.
 ======= ================ ====== ========================================================
 Address Name             Access Description
 ======= ================ ====== ========================================================
-0x00    ID               R      ``0x41560100 + LANES``
+0x00    ID               R      ``0x41560100 + LANES`` (``0x41560106`` with six lanes)
 0x01    STATUS           R      Bit 0: core in reset (as seen through the synchronizer).
                                 Bit 1: a write is on its way to the ``clk`` domain
 0x02    FLAGS            R/W1C  OR of bits 5:0 of every completion since the last clear
@@ -484,9 +485,9 @@ scan_in         in   4 x LANES + 5   Chain inputs
 scan_out        out  4 x LANES + 5   Chain outputs
 =============== ==== =============== =============================================
 
-In functional mode ``scan_en`` is 0. Chains ``4L`` to ``4L+3`` pass through
-lane ``L``. The last five chains hold the spine's flops, chain
-``4 x LANES + 4`` those on ``ring_clk``. The scan flops invert, so a chain's
+In functional mode ``scan_en`` is 0. With six lanes there are 29 chains.
+Chains ``4L`` to ``4L+3`` pass through lane ``L``. The last five chains hold
+the spine's flops, chain ``4 x LANES + 4`` those on ``ring_clk``. The scan flops invert, so a chain's
 output is its input delayed by its length and inverted once for each flop.
 
 8 Partition boundary

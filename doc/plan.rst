@@ -12,20 +12,21 @@ Agogo-VPU design specification
 1.1 Lanes and spine
 -------------------
 
-Agogo-VPU is a cluster of ``LANES`` FP32 vector lanes, built with eight, for
-a core clock of 0.8 GHz in ASAP7. Each lane is a hardened partition
-(``vpu_lane``, instances ``u_lane0`` to ``u_lane7``) with no parameter and no
-lane number. It contains an FP32 fused multiply-add (FMA) pipeline, an
-integer and logical unit (ALU), operand staging, eight mask registers with a
-skip stage, its slice of the element scoreboard, and its slice of the vector
-register file in eight two-port 64x64 SRAMs (``fakeregfile_64x64`` behind
-``vpu_regfile_bank``).
+Agogo-VPU is a cluster of ``LANES`` FP32 vector lanes for a core clock of
+0.8 GHz in ASAP7, built with six lanes (section 10). Each lane is a hardened
+partition (``vpu_lane``, instances ``u_lane0`` to ``u_lane5``) with no
+parameter and no lane number. It contains an FP32 fused multiply-add (FMA)
+pipeline, an integer and logical unit (ALU), operand staging, eight mask
+registers with a skip stage, its slice of the element scoreboard, and its
+slice of the vector register file in eight two-port 64x64 SRAMs
+(``fakeregfile_64x64`` behind ``vpu_regfile_bank``), 48 in the cluster.
 
-The top level (``agogo_vpu``) sits in a spine between two rows of four lanes.
-It contains the port registers, the decode and issue stages, the chaining
-scoreboard, the store reorder window and output FIFO, the load distribution,
-the completion stream and the control ring station. The ports, the operation
-encoding and the registers are defined in the interface specification.
+The top level (``agogo_vpu``) sits in a spine between two rows of three
+lanes. It contains the port registers, the decode and issue stages, the
+chaining scoreboard, the store reorder window and output FIFO, the load
+distribution, the completion stream and the control ring station. The ports,
+the operation encoding and the registers are defined in the interface
+specification.
 
 Figures marked as estimates in this document are planning values. Figures
 measured on the design are added from named runs and replace them.
@@ -36,8 +37,10 @@ measured on the design are added from named runs and replace them.
 Element ``i`` of a vector sits in lane ``i mod LANES`` at lane element index
 ``e = i / LANES``. A vector of length ``vl`` therefore has
 ``(vl + LANES - 1 - L) / LANES`` elements in lane ``L``, at most 32, and the
-top gives each lane this count at issue. With eight lanes, load and store
-beat ``k`` holds lane element ``k`` of every lane.
+top gives each lane this count at issue. Load and store beat ``k`` holds
+lane element ``k`` of every lane, that of lane ``L`` in position ``L``. With
+six lanes a vector holds up to 192 elements, and positions 6 and 7 of the
+eight in a beat are not used.
 
 Each lane holds 32 registers of 32 elements in eight banks. The placement of
 an element is given below.
@@ -411,46 +414,101 @@ ring_clk   10 ns         10 ns         Ring station, ring side of the handshake
 The two clocks are asynchronous. Every crossing between them goes through a
 ``vpu_sync2`` synchronizer within the handshake.
 
-One ``clk`` tree runs from the pin at the center of the south edge on M7 to
-the center of the spine, and from there along the spine to one tap for each
-lane column. Each tap drives the clock pins of its north and south lane and
-the spine flops near it. Each lane builds its own tree from its clock pin,
-which sits at the center of its spine edge.
+The top's ``clk`` tree is built by the flow's own clock script ahead of the
+tool's tree builder. A trunk runs from the pin at the center of the south
+edge to the center of the spine, and spine buffers carry the clock from
+there to one tap for each lane column. Each tap drives the clock pins of its
+north and south lane, each through a buffer of its own, and the roots of the
+spine's registers and clock gates nearest it. The stages are listed below
+for the three columns, with positions in um in the cluster (section 6.1).
 
-With six lanes the cluster has three columns, and the south-center pin lies
-under the middle south lane instead of a channel. A trunk straight up over
-that lane on M7, which the lanes do not use, would be about 120 um long, but
-global routing gives the vertical layers over a lane no capacity, so every
-routed top took the trunk along the south edge and up the channel west of
-that lane instead. The first trunk buffer therefore stands at the foot of
-that channel, about 58 um from the pin, and the second at the spine center;
-the taps stay at equal distances from the second. Below each tap, the spine's ungated flops and its
-clock gates have separate roots, so that each group can be delayed on its
-own. After the tree, each lane (its pin arrival plus the middle of the lane
-view's clock latency), each flop root and each clock gate is padded with
-small delay buffers to the latest group at the slow corner, and the port
-budgets are then read again against the balanced mean. The ``ring_clk`` tree
-is built by the tool's default method.
+======================= ===================== =============================== ===============================
+Stage                   Cell                  Position                        Load
+======================= ===================== =============================== ===============================
+Clock pin               none                  M7, center of the south edge,   First trunk buffer
+                                              x = 172.8
+First trunk buffer      BUFx16f_ASAP7_75t_L   Foot of the channel west of     Second trunk buffer, through
+                                              ``u_lane4``, (115.0, 2.2)       the channel and the spine
+Second trunk buffer     BUFx16f_ASAP7_75t_L   Spine center, (172.8, 131.6)    Three spine buffers
+Spine buffers           BUFx12_ASAP7_75t_L    Spine center line, halfway to   One column tap each
+                                              each column (x = 115, 173 and
+                                              231)
+Column taps             BUFx12_ASAP7_75t_L    Spine center line, at the       Two lane buffers, a register
+                                              column's lane clock pins        root and a clock gate root
+                                              (x = 57, 173 and 288)
+Lane buffers            BUFx8_ASAP7_75t_L     In the spine, 1 um from the     The lane's clock pin
+                                              lane, at its clock pin
+Register and gate roots BUFx8_ASAP7_75t_L     At the tap                      Tool-built trees to the
+                                                                              column's spine registers or
+                                                                              to its clock gates
+======================= ===================== =============================== ===============================
 
-The clock budgets at SS are listed below.
+With three columns the south-center pin lies under the middle south lane,
+not under a channel. Global routing gives the vertical layers over a
+hardened lane no capacity, so no top-level net crosses a lane (run record
+"one uninterrupted make signoff", ``runs/make_signoff.rst``, section 2), and
+a trunk straight up over ``u_lane4`` on M7 cannot be routed. The trunk
+therefore runs along the south edge to the channel west of that lane and up
+the channel. Its first buffer stands in the channel's lowest row,
+172.8 - 115.0 = 57.8 um from the pin, since the strip south of the lanes
+holds no row (section 6.1). The outer columns lie about 115.6 um from the
+spine center. With at most 60 um from one spine buffer to the next, each
+column gets one spine buffer between the center and its tap, so that every
+tap is two buffers from the center. The middle column's spine buffer stands
+at the center.
 
-=========================================== ============ ============ ============
-Item                                        Budget       Limit        Basis
-=========================================== ============ ============ ============
-Root to a lane clock pin (trunk)            250 ps       none         estimate
-Lane clock pin to a lane sink               250 ps       none         estimate
-Insertion delay to any flop or SRAM pin     500 ps       600 ps       derived
-SRAM clock lead over the lane's flops       30 to 40 ps  none         estimate
-Spread of all sinks across the cluster      80 ps        100 ps       estimate
-Port register from the mean arrival         30 ps        30 ps        sign-off
-=========================================== ============ ============ ============
+The tree builder gets only the nets below the roots and the nets behind the
+clock gates, so the trunk and taps stay as built. It clusters at most 12
+sinks within 40 um and uses BUFx4, BUFx8 and BUFx12 buffers. A leaf whose
+loads then span more than 30 um is split into groups of at most 12 loads,
+and each group after the first gets a copy of the leaf buffer on the same
+input net.
 
-Each lane hangs its SRAM clock pins 30 to 40 ps ahead of its flops. The lead
-covers most of the SRAMs' 50 ps input hold and gives the read path the same
-time, at the cost of the same time on the SRAM address path (L2). At FF the
-lead shrinks to about 12 to 18 ps (estimate), and the rest of the hold is
-fixed with buffers on the lane's SRAM input paths. The spine flops are
-balanced to the lane flops, so the 80 ps spread includes the SRAM lead.
+The tree is then balanced at the slow corner. Each lane (the arrival at its
+clock pin plus the middle of the clock latency in the lane's timing view),
+each register root and each clock gate forms a group. A clock gate that
+arrives later than the lanes leaves its gate tree for a buffer of its own on
+its column's tap. Every group is padded with BUFx2_ASAP7_75t_L delay
+buffers, about 18 ps each, to within 9 ps of the latest group. The
+constraints are then read again, so that the port budgets count from the
+balanced mean arrival, before timing repair.
+
+The ``ring_clk`` pin stands on the north edge above the channel between
+lanes 0 and 1 (section 6.1). It has no port buffer, and its tree is built by
+the tool's default method.
+
+Each lane builds its own tree from its clock pin, which sits at the center
+of its spine edge. The SRAM clock pins are held off that tree. Each bank
+then gets a buffer of its own beside its pins, fed from the tree buffer
+whose arrival puts the bank 35 ps ahead of the lane's mean register arrival
+at SS. Four rounds of measurement move a late bank to an earlier feed or
+slow an early one with a smaller buffer.
+
+The clock budgets at SS are listed below. The measured figures come from the
+clock report of run record "one uninterrupted make signoff"
+(``runs/make_signoff.rst``, section 6), the only run that took both levels
+to GDS in the frozen outline. That record gives no figure for the other
+rows.
+
+=========================================== ============ ============ ============ ==================
+Item                                        Budget       Limit        Basis        Measured
+=========================================== ============ ============ ============ ==================
+Root to a lane clock pin (trunk)            250 ps       none         estimate     not recorded
+Lane clock pin to a lane sink               250 ps       none         estimate     not recorded
+Insertion delay to any flop or SRAM pin     500 ps       600 ps       derived      532.5 ps, latest
+SRAM clock lead over the lane's flops       30 to 40 ps  none         estimate     24.1 ps
+Spread of all sinks across the cluster      80 ps        100 ps       estimate     64.9 ps
+Port register from the mean arrival         30 ps        30 ps        sign-off     not recorded
+=========================================== ============ ============ ============ ==================
+
+The SRAM lead covers most of the SRAMs' 50 ps input hold and gives the read
+path the same time, at the cost of the same time on the SRAM address path
+(L2). At FF the lead shrinks to about 12 to 18 ps (estimate), and the rest
+of the hold is fixed with buffers on the lane's SRAM input paths. The spine
+flops are balanced to the lane flops, so the spread includes the SRAM lead.
+
+In the same run the top's clock-pin slew was open. The 30 pins behind one
+scoreboard clock gate saw 99.9 ps at TT, against sign-off's 60 ps.
 
 Hold across the partition boundary is fixed on the data paths, never by
 skewing port registers. The ``ring_clk`` tree serves only the ring station
@@ -497,80 +555,151 @@ ring periods in all. Eight ring cycles cover both with margin.
 6.1 Cluster
 -----------
 
-The cluster is a rectangle of about 460 x 235 um. Lanes 0 to 3 form the north
-row (R0) and lanes 4 to 7 the south row (MX), so every lane's pins face the
-spine. Lane ``L`` and lane ``L + 4`` form a pair in one column. The spine,
-about 50 um tall, lies between the rows. Its west end holds the port
-registers, the issue stage, the scoreboard, the reorder window and the output
-FIFO. Its center holds the clock root, and each lane pair's distribution
-registers sit at the pair's own position.
+The cluster is a rectangle of 345.6 x 263.25 um, frozen at RTL freeze
+(section 11). Lanes 0 to 2 (``u_lane0`` to ``u_lane2``) form the north row
+(R0) and lanes 3 to 5 (``u_lane3`` to ``u_lane5``) the south row (MX), so
+every lane's pins face the spine. Lane ``L`` stands in column ``L mod 3``,
+so lanes 0 and 3, 1 and 4, and 2 and 5 share a column. The macro placement
+script reads each lane's number from its scan wiring (lane ``L`` takes
+``scan_in[4L]``). The spine lies between the rows. Its west end holds the
+port registers, the issue stage, the scoreboard, the reorder window and the
+output FIFO. Its center holds the second clock trunk buffer, and each
+column's clock tap and roots stand at the column's own x position
+(section 4).
 
-The main sizes derive as follows.
+The positions and sizes derive as follows, in um from the die's lower left
+corner.
 
 =============================== ================================================ ==========
 Item                            Derivation                                       Basis
 =============================== ================================================ ==========
-Width 460 um                    4 lanes x 110 um = 440 um, plus three channels   estimate
-Channels about 6.7 um           (460 - 440) / 3, within the 12 um limit          derived
-Height 235 um                   2 x 90 um + 50 um spine = 230 um, plus 5 um of   estimate
-                                gaps between rows and spine
-Spine 50 um                     Set by the west pins and the spine's routing     estimate
-                                cut (below)
+Lane outline 110.16 x 104.49    Frozen from the routed lane (section 6.2)        derived
+Lane pitch 115.56               110.16 lane + 5.4 channel                        derived
+Column x = 2.16, 117.72, 233.28 2.16 + c x 115.56 for columns c = 0 to 2         derived
+South row y = 2.16 to 106.65    2.16 + 104.49                                    derived
+Spine y = 106.65 to 156.60      185 rows of 0.27 um = 49.95 um (below)           derived
+North row y = 156.60 to 261.09  156.60 + 104.49                                  derived
+Width 345.6                     3 x 110.16 + 2 x 5.4 + 2 x 2.16                  derived
+Height 263.25                   2 x 104.49 + 49.95 + 2 x 2.16                    derived
+Channels 5.4                    Between columns, within the 12 um limit          derived
 =============================== ================================================ ==========
 
-The west edge carries 646 pins. These are the sequencer link (107), the load
-link (266), the store link (272) and ``rst_n``. Pins on the west edge must be
-on horizontal layers. At two-track spacing M4 (48 nm pitch) gives 50 um /
-96 nm = 520 places and M6 (64 nm pitch) gives 50 um / 128 nm = 390. M4 alone
-is too few, and M4 and M6 together give 910 places for 646 pins, so the west
-pins are spread over both layers. The ring pins sit on the north edge above
-the channel between lanes 0 and 1, and the scan pins above the channel
-between lanes 1 and 2, on M7, M5 and M3 in turn, each with a buffer in the
-top rows of its channel. The first plan put them above lane 0, reaching the
-spine on M7 over the lane, but global routing gives the vertical layers over
-a lane no capacity: in the first frozen-outline run it took those pin wires
-around the lane, up to 240 um, and their drivers missed the slew limit. The
-clock pin is at the center of the south edge on M7.
+The 2.16 um at each die edge is the 1.08 um core margin and a 1.08 um strip
+between the core edge and the lanes. The rows in these strips are removed,
+because a cell placed there is reached only around a lane, so cells stand
+only in the spine and the channels. Each channel holds one VDD and VSS pair
+of the top's M5 straps, which repeat every 5.4 um.
 
-The lanes route no higher than M6, so the top's east-west wires run only in
-the spine. Just east of the first lane pair, about 920 top-level signals
-cross the spine (estimate). They are the issue word (about 124 bits with the
-per-lane counts), the pair registers' load data (about 204), the store
-messages (240), the scoreboard outputs (288), the scan chains (48) and the
-credits. M4 and M6 offer about 1,820 tracks over 50 um, so the cut uses about
-half of them before power straps and repeaters.
+The west edge carries 646 pins. These are the sequencer link (107), the load
+link (266), the store link (272) and ``rst_n``. The count does not depend on
+``LANES``, since the load and store links keep all eight element positions.
+Pins on the west edge must be on horizontal layers. The pin script places
+them alternately on M4 and M6, 323 on each, within the spine and 0.5 um
+clear of its edges, which leaves 49.95 - 1.0 = 48.95 um. At two-track
+spacing M4 (48 nm pitch) gives 48.95 um / 96 nm = 509 places and M6 (64 nm
+pitch) gives 48.95 um / 128 nm = 382, 891 in all. M6 sets the least height
+of the spine. Its 323 pins need 323 x 128 nm + 1.0 um = 42.3 um, whereas M4
+alone would need 646 x 96 nm + 1.0 um = 63.0 um for all the pins. The
+planned 50 um spine was frozen at the whole number of rows below it,
+185 x 0.27 um = 49.95 um, where the M6 pins take 323 of 382 places (85%).
+The script spreads each layer's pins evenly over the span, so they stand
+48.95 um / 322 = 152 nm apart on both layers.
+
+The lanes route no higher than M6, and global routing gives the vertical
+layers over a lane no capacity, so the top's east-west wires run only in the
+spine. Most of the spine's logic sits at its west end, over about the
+width of column 0 (estimate), so the cut with the most wires passing through
+lies just east of column 0 (x = 115 um), where the wires to the four lanes
+of columns 1 and 2 pass. They are listed below, from the port widths of the
+RTL.
+
+=============================== ================================================ ==========
+Group                           Derivation                                       Wires
+=============================== ================================================ ==========
+Issue word                      88 bits shared + 4 x 6-bit element count         112
+Load data                       4 x (32 data + present) + 3 distribution valids  135
+Store messages                  4 x (32 data + 5 beat + valid, active, last)     160
+Scoreboard outputs              4 x (24 done + 4 phase + 20 flags)               192
+Credits                         4 x (load + store)                               8
+Scan and reset                  16 chain ends of lanes 0 and 3, the ends of the  about 30
+                                spine's chains, ``scan_en``, lane resets
+Total (estimate)                                                                 about 640
+=============================== ================================================ ==========
+
+M4 and M6 offer 49.95 um / 48 nm = 1,040 and 49.95 um / 64 nm = 780 tracks
+over the spine, 1,820 in all, so the cut uses about 35% of them before the
+M6 straps and repeaters. The cut alone would fit in 640 / (20.8 + 15.6)
+tracks per um = 17.6 um, and the top's cells took 12.3% of the core area
+outside the lanes in run record "one uninterrupted make signoff". The west
+pins therefore set the height of the spine.
+
+The load path's distribution registers (section 3.4) and the lanes' reset
+registers come in four groups, group ``p`` serving lanes ``p`` and ``p + 4``.
+With six lanes, group 0 serves lanes 0 and 4 in columns 0 and 1, group 1
+serves lanes 1 and 5 in columns 1 and 2, and groups 2 and 3 serve lanes 2
+and 3 alone. No script places these registers, so their positions are left
+to global placement, and their paths to the lanes are timed as one-cycle
+paths like any other.
+
+The ring pins (20) stand on the north edge above the channel between lanes 0
+and 1 (x = 112.6 to 117.4 um), and the scan pins (59) above the channel
+between lanes 1 and 2 (x = 228.2 to 233.0 um). They take M7, M5 and M3 in
+turn and keep clear of the top's M5 and M7 straps. Every port there except
+``ring_clk`` has one buffer in the top rows of its channel, under its pin,
+so that a cell of the design drives the long wire down the channel to the
+spine. The first plan put these pins above lane 0, reaching the spine on
+M7 over the lane, but global routing took their wires around the lane.
+Over the channels the longest ring or scan pin guide was 12 um (``ring_clk``
+aside), against 254 um before (run record "one uninterrupted make signoff",
+section 2). The clock pin is at the center of the south edge on M7
+(section 4).
 
 6.2 Lane
 --------
 
-Each lane is about 110 x 90 um. Its eight SRAMs form a row along the lane's
-outer edge in four facing pairs. In each pair one macro is placed MY and the
-other R0, so that their signal pins, which lie on M4 along one 28 um edge of
-each macro, face a pin channel of about 10 um. The datapath lies between the
-bank row and the spine edge, with the boundary flops in a band along the
-spine edge. The signal pins are on M5 along the spine edge, and the clock pin
-is at the center of that edge.
+Each lane's outline is 110.16 x 104.49 um, frozen at RTL freeze from 54%
+utilization of the routed lane's cells and SRAMs (section 11). Its core lies
+1.08 um inside the outline on every side. The eight SRAMs form a row along
+the lane's outer edge, away from the spine, in four facing pairs. In each
+pair the left macro is placed MY and the right one R0, so that their signal
+pins, which lie on M4 along one 28 um edge of each macro, face a pin channel
+of 9.72 um. Soft placement blockages keep global placement out of the pin
+channels, which are left to the pin escapes. The datapath lies between the
+bank row and the spine edge. The flops behind the ports are moved into a
+band along the spine edge at their own x, sized for half density and at
+least eight rows tall. The signal pins
+are on M5 along the spine edge, the outputs in its west half and the inputs
+in its east half. The clock pin is at the center of that edge, and each
+scan chain has its pins below the quarter of the lane that it runs through.
 
 The lane's sizes derive as follows.
 
 =============================== ================================================ ==========
 Item                            Derivation                                       Basis
 =============================== ================================================ ==========
-Bank pair width 26.7 um         2 x 8.36 um + 10 um pin channel                  derived
-Bank row 106.9 um x 28 um       4 pairs, within the 110 um width                 derived
-Datapath depth about 62 um      90 um - 28 um bank row                           derived
-SRAM area 1,873 um2             8 x 8.36 um x 28.0 um, 19% of 9,900 um2          derived
-Cell area about 3,480 um2       24,000 cells at about 0.145 um2 each             estimate
-Utilization 54%                 (1,873 + 3,480) / 9,900                          estimate
+Core 108.0 x 102.33 um          Outline less 1.08 um on every side, 379 rows of  derived
+                                0.27 um
+Bank pair width 26.44 um        2 x 8.36 um + 9.72 um pin channel                derived
+Pair pitch 27.0 um              108.0 um / 4 pairs, 0.56 um between pairs        derived
+Bank row y = 75.33 to 103.33 um 275 rows above the core's foot at 1.08 um, so    derived
+                                that its top lies within one row of the core's
+                                top
+Datapath depth 73.25 um         75.33 um - 1.08 um - 1.0 um bank halo            derived
+Datapath area 7,911 um2         108.0 um x 73.25 um                              derived
+SRAM area 1,872.6 um2           8 x 8.36 um x 28.0 um, 16.9% of the 11,051.6 um2 derived
+                                core
+Cell area 4,094.9 um2           Placed standard cells, run record "lane routed   measured
+                                and signed off"
+Utilization 54.0%               (4,094.9 + 1,872.6) / 11,051.6                   derived
 Spine edge pins 229             Issue 94, load 35, store 41, scoreboard 48,      derived
                                 scan 9, clock and reset 2
-Pin places about 1,145          110 um / 96 nm on M5 at two-track spacing        derived
+Pin places 1,125                108.0 um / 96 nm on M5 at two-track spacing      derived
 =============================== ================================================ ==========
 
-The bank row leaves only about 1.5 um at each end of the lane, so the pairs
-abut back to back. After scan insertion, tap cells, clock tree and repair, a
-lane of this outline is expected near 60% (estimate). The outline is
-therefore fixed at RTL freeze from the placed cell area at 54% utilization.
+The cells take 52% of the datapath area (4,094.9 / 7,911). The lane of run
+record "one uninterrupted make signoff" was placed at 54.6% utilization.
+The first pass was placed in an outline of 110.16 x 93.42 um at 61%
+(section 11).
 
 Lanes route signals on M2 to M6. Their grid has M1 and M2 rails, M5 and M6
 straps, M5 straps across the SRAMs' M4 supply pins, and supply pins on M6.
@@ -749,8 +878,12 @@ synthesis), so four ``clk`` chains keep each under about 900. At 10 ns per shift
 
 The planned size is 8 x 24,000 + 14,000 = 206,000 cells (estimate) and 64
 SRAM macros. The lane count moves the size most. ``LANES`` is a parameter of
-the top level only, 6 to 8, and is set at the first synthesis to the value
-whose total comes nearest 206,000 cells.
+the top level only, set at the first synthesis to the value whose total
+comes nearest 206,000 cells. Its range is 6 to 8. The top instantiates
+``u_lane0`` to ``u_lane5`` unconditionally, ``u_lane6`` only when ``LANES``
+is above 6 and ``u_lane7`` only when it is above 7, and a beat has eight
+element positions, so no other value gives a complete cluster. The RTL has
+no elaboration check of the range.
 
 The first synthesis (run record "first synthesis and LANES") gave 30,520
 cells per lane and 11,169, 12,203 and 13,163 cells at the top with six, seven
@@ -764,11 +897,33 @@ LANES   Cells (first synthesis) SRAMs        Scan width
 8       257,323                 64           37
 ======= ======================= ============ ===========
 
-``LANES`` is therefore 6. The corrected estimate of the cluster is about
-194,000 synthesized cells and 48 SRAM macros. Element ``i`` sits in lane
-``i mod LANES``, the longest vector is 192 elements, and a beat carries six
-elements in its low positions. The floorplan keeps two rows, of three lanes
-each.
+``LANES`` is therefore 6, and the cluster is built with six lanes. The
+corrected estimate of the cluster is about 194,000 synthesized cells and 48
+SRAM macros. The sizes that follow from the lane count are listed below, from
+the widths in the top's RTL.
+
+=================================== ============================================ ==============
+Item                                Derivation                                   Six lanes
+=================================== ============================================ ==============
+Longest vector                      32 x LANES elements                          192
+Beats of a load                     ceil(vl / LANES)                             0 to 32
+Element positions used in a beat    0 to LANES - 1 of the eight                  0 to 5
+SRAM macros                         8 x LANES                                    48
+Element counts in the issue word    LANES x 6 bits                               36 bits
+Lane outputs to the scoreboard      LANES x (24 done + 4 phase + 20 flags)       288 wires
+Scoreboard done counts              4 slots x LANES x 6 bits                     144 flops
+Scoreboard targets                  4 slots x LANES x 6 bits                     144 flops
+Returned phases and flags           4 slots x LANES x (1 + 4), DZ not captured   120 flops
+Load beats taken                    LANES x 8-bit count                          48 flops
+Completion check of a slot          6-bit compare per lane, LANES-way AND        six-way AND
+Reorder window                      4 entries x LANES x 39 bits                  936 flops
+Output FIFO                         2 entries x (32 x LANES + LANES + 6 bits)    408 flops
+Load data registers                 2 stages x LANES x 33 bits                   396 flops
+Load credit counters                LANES x (4-bit count + credit flop)          30 flops
+Scan width                          4 x LANES + 5                                29
+Ring ID register                    0x41560100 + LANES                           0x41560106
+Cluster outline                     Three lane columns (section 6.1)             345.6 x 263.25 um
+=================================== ============================================ ==============
 
 11 RTL freeze
 =============
