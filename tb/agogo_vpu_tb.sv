@@ -205,6 +205,20 @@ module agogo_vpu_tb;
     bit          store_pending_prev = 1'b0;
     logic [270:0] store_word_prev = '0;
 
+    // random stimulus, whose outputs are not checked
+    bit          random_core_traffic = 1'b0;
+    bit          random_ring_traffic = 1'b0;
+    bit          seq_drove_random = 1'b0;
+    bit          load_drove_random = 1'b0;
+    bit          core_judged = 1'b1;
+    bit          ring_judged = 1'b1;
+    logic [31:0] traffic_random = 32'h3141_5926;
+    longint      last_random_completion = 0;
+    longint      random_ops_accepted = 0;
+    longint      random_load_beats = 0;
+    longint      random_completions = 0;
+    real         ring_stretch_ns = 0.0;
+
     // ========================================================================
     // Helpers
     // ========================================================================
@@ -233,6 +247,29 @@ module agogo_vpu_tb;
         word[40:32] = vl;
         word[95:64] = scalar;
         return word;
+    endfunction
+
+    // Operation words for random stimulus: mostly legal opcodes, so that every unit is reached.
+    function automatic logic [95:0] random_op_word(logic [31:0] first, logic [31:0] second, logic [31:0] third);
+        logic [7:0] opcode;
+        int         pick;
+        if (first[2:0] == 3'd0)
+            return {first, second, third};
+        pick = int'(second % 48);
+        if (pick < 10)
+            opcode = 8'h10 + 8'(pick);
+        else if (pick < 23)
+            opcode = 8'h20 + 8'(pick - 10);
+        else if (pick < 31)
+            opcode = 8'h30 + 8'(pick - 23);
+        else if (pick < 36)
+            opcode = 8'h38 + 8'(pick - 31);
+        else if (pick < 42)
+            opcode = 8'h40;
+        else
+            opcode = 8'h48;
+        return make_op(opcode, third[4:0], third[9:5], third[14:10], third[19:15], third[22:20],
+                       third[23], 9'(third % (VLMAX + 1)), xorshift(third));
     endfunction
 
     task automatic fail(string reason);
@@ -270,10 +307,12 @@ module agogo_vpu_tb;
     end
 
     // The ring clock starts off the core clock's edges and is never in phase with them.
+    // A stretch delays every later ring edge, moving the phase between the clocks.
     initial begin : clock_ring
         #(0.37);
         forever begin
-            #(RING_HALF_NS);
+            #(RING_HALF_NS + ring_stretch_ns);
+            ring_stretch_ns = 0.0;
             ring_clk = ~ring_clk;
         end
     end
@@ -319,7 +358,7 @@ module agogo_vpu_tb;
                 fail("seq_op_ready or lsu_ld_ready not high within 4 cycles after rst_n");
         end
 
-        if (rst_n && (seq_cmp_valid === 1'bx || lsu_st_valid === 1'bx ||
+        if (rst_n && core_judged && (seq_cmp_valid === 1'bx || lsu_st_valid === 1'bx ||
                       seq_op_ready === 1'bx || lsu_ld_ready === 1'bx))
             fail("control output unknown after reset");
 
@@ -331,7 +370,9 @@ module agogo_vpu_tb;
     // ========================================================================
 
     always @(posedge clk) begin
-        if (rst_n && seq_op_valid && seq_op_ready) begin
+        if (rst_n && seq_op_valid && seq_op_ready && seq_drove_random)
+            random_ops_accepted = random_ops_accepted + 1;
+        if (rst_n && seq_op_valid && seq_op_ready && !seq_drove_random) begin
             if (op_queue.size() == 0 || op_queue[0] !== seq_op_data)
                 fail("bench sequencer queue out of step");
             accepted_queue.push_back(op_queue.pop_front());
@@ -348,7 +389,12 @@ module agogo_vpu_tb;
         #(DRIVE_SKEW_NS);
 
         seq_random = xorshift(seq_random);
-        if (op_queue.size() != 0 && (seq_random % 100) >= seq_idle_pct) begin
+        seq_drove_random = random_core_traffic;
+        if (random_core_traffic) begin
+            traffic_random = xorshift(traffic_random);
+            seq_op_valid = seq_random[7];
+            seq_op_data = random_op_word(seq_random, traffic_random, xorshift(traffic_random));
+        end else if (op_queue.size() != 0 && (seq_random % 100) >= seq_idle_pct) begin
             seq_op_valid = 1'b1;
             seq_op_data = op_queue[0];
         end else begin
@@ -362,7 +408,11 @@ module agogo_vpu_tb;
     // ========================================================================
 
     always @(posedge clk) begin
-        if (rst_n && seq_cmp_valid) begin
+        if (seq_cmp_valid && !core_judged) begin
+            last_random_completion = cycle;
+            random_completions = random_completions + 1;
+        end
+        if (rst_n && seq_cmp_valid && core_judged) begin
             logic [95:0] op_word;
             logic [7:0]  expected;
             if (completion_queue.size() == 0 || accepted_queue.size() == 0)
@@ -422,7 +472,9 @@ module agogo_vpu_tb;
     // ========================================================================
 
     always @(posedge clk) begin
-        if (rst_n && lsu_ld_valid && lsu_ld_ready) begin
+        if (rst_n && lsu_ld_valid && lsu_ld_ready && load_drove_random)
+            random_load_beats = random_load_beats + 1;
+        if (rst_n && lsu_ld_valid && lsu_ld_ready && !load_drove_random) begin
             if (load_queue.size() == 0 || load_queue[0] !== {lsu_ld_mask, lsu_ld_data})
                 fail("bench load queue out of step");
             void'(load_queue.pop_front());
@@ -435,7 +487,12 @@ module agogo_vpu_tb;
         #(DRIVE_SKEW_NS);
 
         load_random = xorshift(load_random);
-        if (load_queue.size() != 0 && (load_random % 100) >= load_idle_pct) begin
+        load_drove_random = random_core_traffic;
+        if (random_core_traffic) begin
+            lsu_ld_valid = load_random[11];
+            lsu_ld_mask = load_random[7:0];
+            lsu_ld_data = {8{xorshift(load_random)}} ^ {32{load_random[31:24]}};
+        end else if (load_queue.size() != 0 && (load_random % 100) >= load_idle_pct) begin
             lsu_ld_valid = 1'b1;
             {lsu_ld_mask, lsu_ld_data} = load_queue[0];
         end else begin
@@ -454,7 +511,7 @@ module agogo_vpu_tb;
         store_word = {lsu_st_valid, lsu_st_last, lsu_st_index, lsu_st_mask, lsu_st_data};
 
         // an offered beat stays until it is transferred
-        if (rst_n && rst_sampled_prev && store_pending_prev) begin
+        if (rst_n && rst_sampled_prev && store_pending_prev && core_judged) begin
             stability_checks = stability_checks + 1;
             if (lsu_st_valid !== 1'b1)
                 fail("lsu_st_valid dropped before its beat was transferred");
@@ -464,7 +521,7 @@ module agogo_vpu_tb;
         store_pending_prev = rst_n && lsu_st_valid && !lsu_st_ready;
         store_word_prev = store_word;
 
-        if (rst_n && lsu_st_valid && lsu_st_ready) begin
+        if (rst_n && lsu_st_valid && lsu_st_ready && core_judged) begin
             logic [269:0] expected;
             logic [255:0] data_mask;
             if (store_queue.size() == 0)
@@ -545,10 +602,10 @@ module agogo_vpu_tb;
         // a word sampled at edge n leaves in the cycle sampled at edge n+2
         if (ring_edges >= 4) begin
             expected_valid = ring_rst_history[2] && ring_rst_history[1] && ring_valid_history[2];
-            if (ring_out_valid !== expected_valid)
+            if (ring_judged && ring_out_valid !== expected_valid)
                 fail($sformatf("ring_out_valid %0b, expected %0b two ring cycles after the input word",
                                ring_out_valid, expected_valid));
-            if (!ring_out_valid && ring_out_data !== 8'h00)
+            if (ring_judged && !ring_out_valid && ring_out_data !== 8'h00)
                 fail("ring_out_data not zero while ring_out_valid is low");
             if (expected_valid && ring_tag_history[2] != 0)
                 ring_result[ring_tag_history[2]] = {1'b1, ring_out_data};
@@ -563,6 +620,15 @@ module agogo_vpu_tb;
             ring_drive_tag = ring_tx_tag_queue.pop_front();
             if (!ring_in_valid)
                 ring_in_data = ring_random[7:0];
+        end else if (random_ring_traffic) begin
+            // mostly valid words, with many executed headers and known addresses
+            ring_in_valid = ring_random[31:29] != 3'd0;
+            case (ring_random[28:27])
+                2'd0:    ring_in_data = {ring_random[26] ? CMD_WRITE : CMD_READ, 6'd0};
+                2'd1:    ring_in_data = {5'd0, ring_random[10:8]};
+                default: ring_in_data = ring_random[7:0];
+            endcase
+            ring_drive_tag = 0;
         end else begin
             ring_in_valid = 1'b0;
             ring_in_data = ring_random[7:0];
@@ -934,6 +1000,70 @@ module agogo_vpu_tb;
         end
     endtask
 
+    // expected beats of an unmasked store of vl elements
+    task automatic expect_dense_store(int vl, logic [31:0] values [VLMAX]);
+        int           beats;
+        logic [269:0] beat;
+        beats = (vl + LANES - 1) / LANES;
+        if (vl == 0)
+            store_queue.push_back({1'b1, 5'd0, 8'h00, 256'h0});
+        for (int k = 0; k < beats; k++) begin
+            beat = '0;
+            beat[269] = (k == beats - 1);
+            beat[268:264] = 5'(k);
+            for (int j = 0; j < LANES; j++)
+                if (k * LANES + j < vl) begin
+                    beat[256 + j] = 1'b1;
+                    beat[32*j +: 32] = values[k * LANES + j];
+                end
+            store_queue.push_back(beat);
+        end
+    endtask
+
+    // vle of vl values made from seed (not zero), then vse of the same register
+    task automatic queue_load_store(int register, int vl, logic [31:0] seed);
+        logic [31:0]  values [VLMAX];
+        logic [31:0]  value;
+        logic [263:0] beat;
+        value = seed;
+        for (int i = 0; i < VLMAX; i++) begin
+            value = xorshift(value);
+            values[i] = value;
+        end
+        for (int k = 0; k < (vl + LANES - 1) / LANES; k++) begin
+            beat = '0;
+            beat[263:256] = 8'hFF;
+            for (int j = 0; j < 8; j++)
+                beat[32*j +: 32] = (j < LANES && k * LANES + j < VLMAX) ? values[k * LANES + j] : 32'hDEAD_0000 + 32'(j);
+            load_queue.push_back(beat);
+        end
+        op_queue.push_back(make_op(8'h40, 5'(register), 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(vl), 32'h0));
+        completion_queue.push_back(8'h00);
+        op_queue.push_back(make_op(8'h48, 5'd0, 5'd0, 5'd0, 5'(register), 3'd0, 1'b0, 9'(vl), 32'h0));
+        completion_queue.push_back(8'h00);
+        expect_dense_store(vl, values);
+    endtask
+
+    // vmv.vx of a scalar, then vse of the same register
+    task automatic queue_move_store(int register, int vl, logic [31:0] scalar);
+        logic [31:0] values [VLMAX];
+        for (int i = 0; i < VLMAX; i++)
+            values[i] = scalar;
+        op_queue.push_back(make_op(8'h2B, 5'(register), 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(vl), scalar));
+        completion_queue.push_back(8'h00);
+        op_queue.push_back(make_op(8'h48, 5'd0, 5'd0, 5'd0, 5'(register), 3'd0, 1'b0, 9'(vl), 32'h0));
+        completion_queue.push_back(8'h00);
+        expect_dense_store(vl, values);
+    endtask
+
+    // A full-length load first, which would take any beat left from before a reset.
+    task automatic queue_checked_traffic(int variant);
+        queue_load_store(5 + variant, VLMAX, 32'h5150_0001 + 32'(variant));
+        queue_move_store(9 + variant, (13 + 40 * variant) % VLMAX, 32'h0C0F_FEE0 + 32'(variant));
+        ring_core_traffic(variant);
+        queue_load_store(12, 7 + variant, 32'h7A11_0003 + 32'(variant));
+    endtask
+
     task automatic core_idle_wait();
         int waited;
         waited = 0;
@@ -1194,6 +1324,8 @@ module agogo_vpu_tb;
 
     // DR-12: rst_n at its minimum length. rst_n falls between ring edges r0 and r1, so the
     // synchronized reset is seen at edges r3 to r6; header and address arrive at r4 and r5.
+    // The variants put the registered rst_n on each of the eight clk edges of a ring period,
+    // the last just after r1.
     task automatic ring_short_core_reset(int variant);
         logic [7:0]  words_in[6];
         logic [7:0]  words_out[6];
@@ -1203,7 +1335,7 @@ module agogo_vpu_tb;
         ring_vmv_traffic(12);
         wait_cycles(5 + variant);
         @(posedge ring_clk);
-        #(1.0 + 0.9 * variant);
+        #(variant < 6 ? 1.0 + 0.9 * variant : 6.4 + 1.2 * (variant - 6));
         start_core_reset();
         words_in[0] = {CMD_READ, 6'd0};
         words_in[1] = (variant % 3 == 0) ? RING_OP_COUNT : (variant % 3 == 1) ? RING_FLAGS : RING_ELEMENT_COUNT;
@@ -1285,15 +1417,20 @@ module agogo_vpu_tb;
     // arrives in the first ring cycle after ring_rst_n rises, releases the reset and
     // returns the response.
     task automatic ring_release_with_read(logic [7:0] address, output logic [7:0] words_out[6]);
+        ring_release_with_access(CMD_READ, address, 32'h0, words_out);
+    endtask
+
+    task automatic ring_release_with_access(logic [1:0] command, logic [7:0] address, logic [31:0] data,
+                                            output logic [7:0] words_out[6]);
         int tags[6];
         int idle_tag;
         while (ring_tx_queue.size() != 0)
             ring_wait(1);
         ring_result.delete();
-        ring_push(1'b1, {CMD_READ, 6'd0}, tags[0]);
+        ring_push(1'b1, {command, 6'd0}, tags[0]);
         ring_push(1'b1, address, tags[1]);
         for (int i = 2; i < 6; i++)
-            ring_push(1'b1, 8'h00, tags[i]);
+            ring_push(1'b1, data[8*(i-2) +: 8], tags[i]);
         ring_push(1'b0, 8'h00, idle_tag);
         // the driver pops the header at this edge plus the drive skew
         @(posedge ring_clk);
@@ -1403,7 +1540,105 @@ module agogo_vpu_tb;
         end
     endtask
 
+    task automatic expect_id_response(logic [7:0] words_out[6], string what);
+        if (words_out[0] !== {CMD_RESPONSE, 6'd0} ||
+            {words_out[5], words_out[4], words_out[3], words_out[2]} !== RING_ID_VALUE)
+            fail($sformatf("ID read in the first ring cycle after %s answered %02h data %02h%02h%02h%02h", what,
+                           words_out[0], words_out[5], words_out[4], words_out[3], words_out[2]));
+    endtask
+
+    // ring_rst_n alone at its minimum length while loads, stores and operations run and a
+    // read is on the ring. The clk domain must not notice it.
+    task automatic ring_reset_core_traffic(int variant);
+        logic [7:0] words_out[6];
+        int         tag;
+
+        queue_load_store(20, VLMAX, 32'h1357_0001 + 32'(variant));
+        queue_move_store(21, (13 + 50 * variant) % VLMAX, 32'h0BAD_0000 + 32'(variant));
+        ring_core_traffic(variant);
+        queue_load_store(22, VLMAX - 1 - variant, 32'h2468_0001 + 32'(variant));
+        ring_push(1'b1, {CMD_READ, 6'd0}, tag);
+        ring_push(1'b1, RING_FLAGS, tag);
+        for (int i = 0; i < 4; i++)
+            ring_push(1'b1, 8'h00, tag);
+        wait_cycles(8 + 9 * variant);
+        if (queues_empty())
+            fail("core traffic ended before the ring reset");
+        ring_rst_n = 1'b0;
+        ring_wait(7);
+        ring_release_with_read(RING_ID, words_out);
+        expect_id_response(words_out, "a ring reset during core traffic");
+        ring_expect_read(RING_SCRATCH, 6'd0, 32'h0, "SCRATCH after a ring reset during core traffic");
+        core_idle_wait();
+        ring_wait(RING_SETTLE);
+        ring_expect_read(RING_STATUS, 6'd0, 32'h0, "STATUS after a ring reset during core traffic");
+        expect_counters("after a ring reset during core traffic");
+    endtask
+
+    // Both resets at their minimum lengths, one started lag ring cycles after the other.
+    task automatic ring_reset_overlap(bit core_first, int lag);
+        logic [7:0] words_out[6];
+
+        ring_vmv_traffic(16);
+        wait_cycles(4 + lag);
+        fork
+            begin
+                if (core_first)
+                    ring_wait(lag);
+                ring_rst_n = 1'b0;
+                ring_wait(7);
+                ring_release_with_read(RING_ID, words_out);
+            end
+            begin
+                if (!core_first)
+                    ring_wait(lag);
+                start_core_reset();
+                release_core_reset(32);
+            end
+        join
+        expect_id_response(words_out, $sformatf("overlapping resets (%0d, %0d)", core_first, lag));
+        ring_expect_read(RING_SCRATCH, 6'd0, 32'h0, "SCRATCH after overlapping resets");
+        ring_vmv_traffic(2);
+        core_idle_wait();
+        ring_wait(RING_SETTLE);
+        ring_expect_read(RING_STATUS, 6'd0, 32'h0, "STATUS after overlapping resets");
+        expect_counters("after overlapping resets");
+    endtask
+
+    // ring_rst_n alone, then an access to a clk register in the first ring cycle after it:
+    // 0 reads OP_COUNT, 1 reads STATUS, 2 writes OP_COUNT. rst_n stays high throughout,
+    // so the access is handled as at any other time.
+    task automatic ring_clk_access_after_ring_reset(int variant, inout string misses);
+        logic [7:0]  words_out[6];
+        logic [31:0] value;
+        logic [31:0] written;
+
+        ring_vmv_traffic(3);
+        core_idle_wait();
+        ring_wait(RING_SETTLE);
+        ring_rst_n = 1'b0;
+        ring_wait(7);
+        written = 32'h00C0_0000 + 32'(variant);
+        case (variant)
+            0:       ring_release_with_access(CMD_READ, RING_OP_COUNT, 32'h0, words_out);
+            1:       ring_release_with_access(CMD_READ, RING_STATUS, 32'h0, words_out);
+            default: ring_release_with_access(CMD_WRITE, RING_OP_COUNT, written, words_out);
+        endcase
+        value = {words_out[5], words_out[4], words_out[3], words_out[2]};
+        // the shadow may still be the cleared one
+        if (words_out[0] !== {CMD_RESPONSE, 6'd0} ||
+            (variant == 0 && value !== 32'h0 && value !== model_op_count) ||
+            (variant == 1 && value !== 32'h0))
+            misses = {misses, $sformatf(" [access %0d answered %02h data %08h]", variant, words_out[0], value)};
+        ring_wait(RING_SETTLE);
+        if (variant == 2 && words_out[0] === {CMD_RESPONSE, 6'd0})
+            model_op_count = written;
+        expect_counters("after an access right after ring_rst_n");
+    endtask
+
     task automatic run_ring_test();
+        string misses;
+        misses = "";
         power_on_reset();
         ring_wait(RING_SETTLE);
         $display("ring: basic accesses");
@@ -1414,7 +1649,7 @@ module agogo_vpu_tb;
         ring_busy();
         $display("ring: core reset during accesses");
         ring_long_core_reset();
-        for (int variant = 0; variant < 6; variant++)
+        for (int variant = 0; variant < 9; variant++)
             ring_short_core_reset(variant);
         ring_access_after_core_reset();
         $display("ring: ring reset in mid-packet");
@@ -1430,7 +1665,164 @@ module agogo_vpu_tb;
             ring_reset_sweep(1, offset);
         for (int offset = 0; offset < 12; offset++)
             ring_reset_sweep(2, offset);
+
+        // the specification's bound on a write's way into the clk domain is 16 ring cycles
+        $display("ring: reset sweeps over a write, to 18 ring cycles");
+        for (int offset = 64; offset < 144; offset++)
+            ring_reset_sweep(0, offset);
+        for (int offset = 12; offset < 18; offset++) begin
+            ring_reset_sweep(1, offset);
+            ring_reset_sweep(2, offset);
+        end
+        $display("ring: ring reset during core traffic");
+        for (int variant = 0; variant < 4; variant++)
+            ring_reset_core_traffic(variant);
+        $display("ring: overlapping resets");
+        for (int lag = 1; lag < 9; lag++)
+            ring_reset_overlap(1'b0, lag);
+        for (int lag = 1; lag < 5; lag++)
+            ring_reset_overlap(1'b1, lag);
+
+        // 0.29 ns steps never put a ring edge on a clk edge
+        $display("ring: reset sweeps with the ring clock moved against clk");
+        for (int point = 0; point < 24; point++) begin
+            ring_stretch_ns = 0.29;
+            ring_reset_sweep(0, 6 * point + point % 6);
+        end
+        for (int point = 0; point < 8; point++) begin
+            ring_stretch_ns = 0.29;
+            ring_reset_sweep(1 + point % 2, 2 * point + point % 2);
+        end
+
+        $display("ring: clk register access right after ring_rst_n");
+        for (int variant = 0; variant < 3; variant++)
+            ring_clk_access_after_ring_reset(variant, misses);
+        if (misses != "")
+            fail({"access in the first ring cycle after ring_rst_n alone, with rst_n high:", misses});
         core_idle_wait();
+    endtask
+
+    // ========================================================================
+    // Resets from a random start
+    // ========================================================================
+
+    task automatic start_random_traffic();
+        random_core_traffic = 1'b1;
+        random_ring_traffic = 1'b1;
+        core_judged = 1'b0;
+        store_mode = 1;
+        store_low_pct = 50;
+    endtask
+
+    task automatic stop_random_core_traffic();
+        random_core_traffic = 1'b0;
+        store_mode = 0;
+        store_low_pct = 0;
+    endtask
+
+    task automatic random_traffic_cycles();
+        misc_random = xorshift(misc_random);
+        wait_cycles(200 + int'(misc_random % 400));
+    endtask
+
+    // rst_n falls with random traffic at the ports; checked traffic waits there when it ends
+    task automatic core_reset_from_random(int variant);
+        start_core_reset();
+        stop_random_core_traffic();
+        core_judged = 1'b1;
+        queue_checked_traffic(variant);
+    endtask
+
+    // Once no completion has come for 400 cycles, the counters stay as they are.
+    task automatic core_quiet_wait();
+        int waited;
+        waited = 0;
+        last_random_completion = cycle;
+        while (cycle - last_random_completion < 400) begin
+            wait_cycles(1);
+            waited = waited + 1;
+            if (waited > 20000)
+                fail("completions of random operations never stopped");
+        end
+    endtask
+
+    // A write cut by a ring reset may or may not land, so the counters are written afresh.
+    task automatic write_counters(logic [31:0] base, string what);
+        ring_expect_write(RING_OP_COUNT, base + 32'h11, 6'd0, {what, " OP_COUNT write"});
+        ring_wait(RING_SETTLE);
+        ring_expect_write(RING_ELEMENT_COUNT, base + 32'h22, 6'd0, {what, " ELEMENT_COUNT write"});
+        ring_wait(RING_SETTLE);
+        ring_expect_write(RING_FLAGS, 32'hFFFF_FFFF, 6'd0, {what, " FLAGS clear"});
+        ring_wait(RING_SETTLE);
+        model_op_count = base + 32'h11;
+        model_element_count = base + 32'h22;
+        model_flags = '0;
+        expect_counters(what);
+    endtask
+
+    // No reset acts before the first of these. Until then every input is random and no
+    // output is judged, so each reset starts from a state that no reset has set up.
+    task automatic random_start_resets();
+        logic [7:0] words_out[6];
+
+        start_random_traffic();
+        ring_judged = 1'b0;
+        #(DRIVE_SKEW_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        random_traffic_cycles();
+
+        $display("reset: both resets from a random start");
+        core_reset_from_random(0);
+        ring_rst_n = 1'b0;
+        fork
+            release_core_reset(32);
+            begin
+                ring_wait(2);
+                ring_judged = 1'b1;
+                ring_wait(4);
+                random_ring_traffic = 1'b0;
+                ring_wait(1);
+                ring_release_with_read(RING_ID, words_out);
+            end
+        join
+        expect_id_response(words_out, "both resets from a random start");
+        ring_expect_read(RING_SCRATCH, 6'd0, 32'h0, "SCRATCH after both resets from a random start");
+        core_idle_wait();
+        ring_wait(RING_SETTLE);
+        ring_expect_read(RING_STATUS, 6'd0, 32'h0, "STATUS after both resets from a random start");
+        write_counters(32'h0001_0000, "after both resets from a random start");
+
+        $display("reset: ring_rst_n alone from a random start");
+        start_random_traffic();
+        random_traffic_cycles();
+        ring_rst_n = 1'b0;
+        ring_wait(6);
+        random_ring_traffic = 1'b0;
+        ring_wait(1);
+        ring_release_with_read(RING_ID, words_out);
+        expect_id_response(words_out, "ring_rst_n alone from a random start");
+        ring_expect_read(RING_SCRATCH, 6'd0, 32'h0, "SCRATCH after ring_rst_n alone from a random start");
+        stop_random_core_traffic();
+        core_quiet_wait();
+        ring_wait(RING_SETTLE);
+        ring_expect_read(RING_STATUS, 6'd0, 32'h0, "STATUS after ring_rst_n alone from a random start");
+        write_counters(32'h0002_0000, "after ring_rst_n alone from a random start");
+
+        // the ring is quiet for longer than a write takes to land, so the counters start at the reset
+        $display("reset: rst_n alone from a random start");
+        start_random_traffic();
+        random_traffic_cycles();
+        random_ring_traffic = 1'b0;
+        ring_wait(18);
+        core_reset_from_random(1);
+        release_core_reset(32);
+        core_idle_wait();
+        ring_wait(RING_SETTLE);
+        ring_expect_read(RING_STATUS, 6'd0, 32'h0, "STATUS after rst_n alone from a random start");
+        expect_counters("after rst_n alone from a random start");
+        $display("random stimulus: %0d operations and %0d load beats accepted, %0d completions",
+                 random_ops_accepted, random_load_beats, random_completions);
     endtask
 
     // ========================================================================
@@ -1458,7 +1850,10 @@ module agogo_vpu_tb;
                 file_name = $sformatf("tests/cases/random_%0d.hex", seed);
             else
                 file_name = $sformatf("tests/cases/%s.hex", test_name);
-            power_on_reset();
+            if (test_name == "reset")
+                random_start_resets();
+            else
+                power_on_reset();
             run_program(file_name);
         end
 

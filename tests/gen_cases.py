@@ -197,11 +197,20 @@ class Case:
     def measure(self, skip, window):
         self.emit(KIND_MEASURE, skip | window << 16)
 
-    def reset(self, length=32, trigger=TRIGGER_NONE, required=False, delay=0):
+    def reset(self, length=32, trigger=TRIGGER_NONE, required=False, delay=0, registers=None):
+        """rst_n; registers: (vector, mask) contents that the reset leaves in place."""
         self.emit(KIND_RESET, length | trigger << 16 | int(required) << 24 | delay << 32)
         self.model = cluster.Cluster(LANES)
+        if registers is not None:
+            for register, values in enumerate(registers[0]):
+                self.model.set_vreg(register, values)
+            for register, bits in enumerate(registers[1]):
+                self.model.set_mreg(register, bits)
         self.touched_vectors = set()
         self.touched_masks = set()
+
+    def register_contents(self):
+        return ([self.model.get_vreg(r) for r in range(32)], [self.model.get_mreg(m) for m in range(8)])
 
     def release(self):
         self.emit(KIND_RELEASE)
@@ -1031,7 +1040,8 @@ def test_masked():
 
 
 def test_reset():
-    """rst_n in mid-traffic at its minimum length and longer, with each handshake in its first cycle."""
+    """rst_n in mid-traffic at its minimum length and longer, with each handshake in its first cycle,
+    and the registers that it leaves in place."""
     case = Case("reset", 1010)
     rng = case.rng
     case.stall(10, 20, 30, STORE_READY_RANDOM)
@@ -1059,6 +1069,37 @@ def test_reset():
             random_operation(case, allow_illegal=False)
         case.closing_check()
         case.idle()
+
+    # rst_n with nothing in flight: every vector and mask register keeps its contents,
+    # and the first store waits at the port when the reset ends
+    case.idle()
+    case.reset(length=32, delay=rng.randint(5, 40), registers=case.register_contents())
+    case.dump(vectors=list(range(32)), masks=list(range(8)))
+    case.release()
+    case.idle()
+
+    # rst_n in mid-traffic that writes only v24 to v31 and a few masks: the other
+    # registers keep the contents they had before that traffic
+    kept = case.register_contents()
+    case.touched_vectors = set()
+    case.touched_masks = set()
+    random_stalls(case)
+    for _ in range(40):
+        random_operation(case, allow_illegal=False, pool=list(range(24, 32)))
+    written_vectors = set(case.touched_vectors)
+    written_masks = set(case.touched_masks)
+    case.reset(length=32, trigger=TRIGGER_OP, required=True, delay=rng.randint(20, 100), registers=kept)
+    case.stall()
+    kept_vectors = [r for r in range(32) if r not in written_vectors]
+    for register in kept_vectors:
+        case.store(register)
+    for mask in range(8):
+        if mask not in written_masks:
+            case.store(rng.choice(kept_vectors), masked=1, vm=mask)
+    case.release()
+    case.idle()
+    case.init_registers(loaded=(0, 1, 2))
+
     case.closing_check(vectors=list(range(32)), masks=list(range(8)))
     return case
 

@@ -64,9 +64,14 @@ module vpu_ring_station #(
         reset_n <= ring_rst_n;
     end
 
+    // The core's reset state is sampled on every ring edge, through a ring
+    // reset too, so that a clk register access in the first ring cycle after
+    // a ring reset alone sees the core as it is (interface datasheet, ring
+    // reset). Cleared with the station, the copy read "in reset" for two
+    // ring cycles and such an access ended with status 1.
     vpu_sync2 u_core_reset_sync (
         .clk      (ring_clk),
-        .rst_n    (reset_n),
+        .rst_n    (1'b1),
         .async_in (core_rst_n),
         .sync_out (core_running)
     );
