@@ -289,23 +289,26 @@ register. Its gate depth is estimated below.
 Step                                                      Gate levels
 ========================================================= =============
 6-bit equality of count and target, with the phase match  3
-Eight-way AND over the lanes                              3
+Six-way AND over the lanes (``LANES`` = 6)                3
 Hazard select with the busy bits                          2
 Grant (valid, free slot, unit count)                      3
 Issue register enables and fan-out                        4
 Total (estimate)                                          15
 ========================================================= =============
 
-The register comparisons that find WAR and WAW hazards run in parallel with
-the count compare and add no depth. The check is placed as one group in the
-west spine, beside the count registers.
+The AND over six lanes takes three levels of two-input gates (six inputs to
+three, two and one), the same as over eight, so the total is unchanged. The
+register comparisons that find WAR and WAW hazards run in parallel with the
+count compare and add no depth. The check is placed as one group in the west
+spine, beside the count registers.
 
 3.2 Scoreboard and completions
 ------------------------------
 
-The scoreboard holds, for 4 slots and 8 lanes, a 6-bit done count and a
-6-bit target, with the slot phases and the returned flags. Its count
-registers capture the lanes' ``sb_`` outputs beside the issue stage.
+The scoreboard holds, for each of its 4 slots and each of the six lanes, a
+6-bit done count and a 6-bit target, with the slot phases and the returned
+flags (section 10 gives the flop counts). Its count registers capture the
+lanes' ``sb_`` outputs beside the issue stage.
 
 Each slot has a phase bit that toggles when an operation is issued into it.
 The top uses a slot's counts and flags only while every lane's returned phase
@@ -316,7 +319,7 @@ old counts for those four cycles.
 
 The oldest slot retires when it is complete. A store also needs its final
 beat transferred. The retiring slot sends one completion with the OR of the
-eight lanes' flags.
+six lanes' flags.
 
 3.3 Reorder window and store FIFO
 ---------------------------------
@@ -358,8 +361,15 @@ it falls.
 ---------------------------------
 
 A load beat is registered at the west edge when ``lsu_ld_ready`` is high. It
-then reaches the lanes through one register per lane pair (lanes ``L`` and
-``L + 4``), placed at the pair's position along the spine.
+then reaches the lanes through a second register stage, the distribution
+register. The RTL splits this stage into four groups, each with its own
+clock gate and valid flop, and group ``p`` serves lanes ``p`` and ``p + 4``,
+as do the four reset registers of the lanes (``lane_rst_n``). With six lanes
+these groups are not the lane columns, which pair lanes ``L`` and ``L + 3``,
+and groups 0 and 1 each span two columns. No script places these registers,
+and global placement positions them. Section 6.1 lists the groups against
+the columns.
+
 ``lsu_ld_ready`` is a flop. The top counts the free load buffer entries of
 each lane, minus the beats in flight, and adds one for each ``ld_credit``
 pulse. Ready is high when every lane has room for another beat.
@@ -385,19 +395,27 @@ status 1.
 3.6 Cells
 ---------
 
-The cell estimate for the top level is listed below.
+The cell estimate for the top level was made for eight lanes. It is listed
+below, with the functions whose size grows with ``LANES``.
 
-============================================ ============
-Function                                     Cells
-============================================ ============
-Issue and decode                             2,500
-Scoreboard                                   2,000
-Reorder window and output FIFO               4,000
-Load path                                    2,000
-Control port                                 2,000
-Completions and port registers               1,500
-Total (estimate)                             14,000
-============================================ ============
+============================================ ================ ============
+Function                                     Grows with LANES Cells
+============================================ ================ ============
+Issue and decode                             Element counts   2,500
+Scoreboard                                   Yes              2,000
+Reorder window and output FIFO               Yes              4,000
+Load path                                    Yes              2,000
+Control port                                 No               2,000
+Completions and port registers               No               1,500
+Total (estimate, eight lanes)                                 14,000
+============================================ ================ ============
+
+The rows were not measured one by one. The first synthesis gave the spine
+13,163 cells with eight lanes and 11,169 with six (section 10). The two
+lanes between them add 1,994 cells, about 1,000 cells per lane, so the spine
+with six lanes is 2,831 cells (20%) below the estimate. The synthesis of run
+record "one uninterrupted make signoff" gave 11,058 cells
+(``runs/signoff.csv``).
 
 4 Clocking
 ==========
@@ -746,10 +764,21 @@ Scan                50%         50%         Half the period of the chain's clock
 The load link leaves 1,250 - 810 = 440 ps from the west pin to the first
 flop. After the 40 ps uncertainty and the flop's setup, about 350 ps remain
 for the input buffer and the wire (estimate), so the load, store and
-operation ports are registered in the west end of the spine within 50 um of
-their pins. A load beat then crosses to the farthest lane pair, about 400 um
-away, in a cycle of its own. The store outputs leave the output FIFO's
-registers with the same 440 ps from clock to pin.
+operation ports are registered in the spine within 40 um of the west edge of
+the core (x = 1.08 to 41.08 um), where the place script holds them. The
+store outputs leave the output FIFO's registers with the same 440 ps from
+clock to pin.
+
+A load beat then takes one cycle to its distribution register (section 3.4)
+and one more to the lane. The farthest load inputs are those of lanes 2 and
+5 in column 2. A lane's 130 inputs are spread evenly over the east half of
+its spine edge, 59.08 to 107.08 um from its west side, and the 34 load
+inputs are followed only by ``st_credit``. They therefore lie about 94 to
+107 um from the lane's west side, at x = 233.28 + 94 = 327 to
+233.28 + 107 = 340 um in the cluster. From the west pins a beat thus
+travels up to 340 um along the spine and up to 49.45 um across it, from the
+lowest west pin (y = 107.15 um) to the north lanes' edge (y = 156.60 um),
+about 390 um in all over three cycles.
 
 ``lsu_st_ready`` has the same 440 ps to reach the enables of the clock gates
 on the store output register and its skid entry. The clock gates sit beside
@@ -772,16 +801,24 @@ Output       0.75 ns      -50 ps       Lane 500 ps, spine 750 ps
 ============ ============ ============ ==========================================
 
 On a lane input, the spine's 600 ps covers the launching flop's clock to
-output and the wire from the issue register or the pair register. The lane's
-650 ps covers its input buffer, the band flop's setup and the 40 ps
+output and the wire from the issue register or a distribution register. The
+lane's 650 ps covers its input buffer, the band flop's setup and the 40 ps
 uncertainty, which is easy because the band flop sits at the pin. On a lane
 output, the lane's 500 ps covers the band flop's clock to output and its
 driver, and the spine's 750 ps covers the wire to the reorder window or the
-scoreboard at the west end, up to about 400 um from lanes 3 and 7, with the
-capturing flop's setup and the uncertainty. The spine therefore gets about
-the same time for its wire in both directions, because setup and uncertainty
-fall on the capturing side and clock to output on the launching side. The
-lane keeps a wide margin because it is frozen before the top is routed.
+scoreboard at the west end, with the capturing flop's setup and the
+uncertainty. The spine therefore gets about the same time for its wire in
+both directions, because setup and uncertainty fall on the capturing side
+and clock to output on the launching side. The lane keeps a wide margin
+because it is frozen before the top is routed.
+
+The longest of these wires run to lanes 2 and 5 in column 2. A lane's
+outputs take the west half of its spine edge, 3.08 to 53.08 um from its west
+side, so the outputs of column 2 end at x = 233.28 + 53.08 = 286.36 um. That
+is up to 285 um along the spine from the core's west edge and up to 49.95 um
+across it. The issue inputs of the same lanes end where their load inputs
+begin, near x = 233.28 + 94 = 327 um (section 7.2), about 40 um farther
+east.
 
 The minimum delays of -50 ps cover a spine register clocked ahead of a lane
 register. Each port register may lie 30 ps from its own level's mean
@@ -789,7 +826,9 @@ arrival, and the spine's mean is balanced to the lanes' within about 20 ps
 (estimate). Hold is then fixed on the data paths inside each partition.
 
 The budgets are revisited at the first placement of the top, from the
-measured wire delays.
+measured wire delays. The flat timing of the assembled cluster in run record
+"one uninterrupted make signoff" met setup at SS by 17.8 ps and hold at FF
+by 2.5 ps, so every path across a lane boundary closed in that run.
 
 7.4 Internal paths
 ------------------
@@ -803,7 +842,9 @@ Chaining check                      Count register to issue register, about
                                     15 gate levels (estimate)
 Lane to reorder window              Full cycle, flop to flop, no added register
 Credit to lane                      Full cycle, flop to flop, no added register
-West register to lane pair register One cycle for up to about 400 um
+West register to lane, two stages   One cycle each, through the distribution
+                                    register, about 340 um along the spine
+                                    in all (section 7.2)
 SRAM read (L3)                      218 ps typical, 240 ps with the derate
 =================================== ==========================================
 
@@ -811,9 +852,9 @@ SRAM read (L3)                      218 ps typical, 240 ps with the derate
 =======
 
 Each SRAM macro is counted at 1.5 mW, the specification's figure. A lane's
-eight SRAMs are thus 12 mW and the cluster's 64 are 96 mW. The power of the
-logic comes from the activity of the testbench's workload run on the final
-netlist and is not estimated here.
+eight SRAMs are thus 12 mW, and the cluster's 8 x 6 = 48 are 72 mW. The
+power of the logic comes from the activity of the testbench's workload run
+on the final netlist and is not estimated here.
 
 The static IR drop is limited to 3% per rail. The drops of the two levels
 add, since a lane's cells see the top's drop at the lane's M6 supply pins

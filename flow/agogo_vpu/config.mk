@@ -93,9 +93,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
-# The port buffers of the ring and scan pins above lane 0 are inserted at
-# their pins and legalised into the spine, a lane's height (104 um) away,
-# since the strips beside the lanes hold no cells.
+# Repair buffers on the spine's long nets can land over a lane, up to a
+# lane's height (104.49 um) from the spine's rows, since the strips beside
+# the lanes hold no cells. The ring and scan port buffers need no such reach,
+# because place.tcl puts them in the top rows of the channels under their
+# pins.
 export TOP_LEGALISE_REACH     = 120
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(TOP_LEGALISE_REACH) $(TOP_LEGALISE_REACH)}
 

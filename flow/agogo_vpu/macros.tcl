@@ -4,9 +4,11 @@
 
 source [file join [file dirname [info script]] .. common pins.tcl]
 
-# Lanes 0 to 3 form the north row (R0) and lanes 4 to 7 the south row,
-# mirrored about x (MX) so that every lane's pins face the spine. A lane's
-# number is read from its scan wiring: lane L takes scan_in[4L].
+# The lower half of the lane numbers, rounded up, forms the north row (R0)
+# and the rest the south row, mirrored about x (MX) so that every lane's pins
+# face the spine. Lane L stands in column L mod the column count, so with six
+# lanes 0 to 2 are north, 3 to 5 south, and lanes L and L + 3 share a column.
+# A lane's number is read from its scan wiring: lane L takes scan_in[4L].
 set block [ord::get_db_block]
 set lanes {}
 foreach inst [$block getInsts] {
