@@ -66,7 +66,8 @@ set layers {M7 M5 M3}
 set straps [dict create \
     M3 {} \
     M5 [concat [strap_keepouts 0.300 5.4 0.12 $core_x0 $die_x1] [strap_keepouts 0.492 5.4 0.12 $core_x0 $die_x1]] \
-    M7 [concat [strap_keepouts 2.0 10.8 0.544 $core_x0 $die_x1] [strap_keepouts 2.8 10.8 0.544 $core_x0 $die_x1]]]
+    M7 [concat [strap_keepouts [expr {4.0 - 0.272}] 4.28 0.544 $core_x0 $die_x1] \
+               [strap_keepouts [expr {5.6 - 0.272}] 4.28 0.544 $core_x0 $die_x1]]]
 foreach group $groups {
     lassign $group ports span
     set on_layer [dict create M7 {} M5 {} M3 {}]
