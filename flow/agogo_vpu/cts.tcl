@@ -54,6 +54,92 @@ if {$clock_port eq ""} {
     utl::error FLW 973 "clock net [$clock_net getName] has no port"
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# The registers of one scoreboard slot's clock gate span about 113 um of
+# the spine. Below one gate, the tree builder's leaves and the post-tree
+# leaf split still left 26 to 30 clock pins at 90 to 100 ps of slew at TT
+# (sign-off's limit 60 ps). A gate whose registers span more than the reach
+# below gets one copy of itself for each square of that size that holds
+# its registers, at their centre, on the same clock, enable and test enable
+# nets, so that each copy's tree stays within about 30 um of its loads.
+# A gate that drives another gate or a hardened block keeps its loads.
+set clone_reach [expr {30 * $dbu}]
+set clone_gates 0
+set clone_cells 0
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    set gated [clock_gate_output $gate]
+    if {$gated eq ""} {
+        continue
+    }
+    set loads {}
+    set plain 1
+    foreach load [$gated getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock] || [clock_gate_output $inst] ne "" || [is_buffer $inst]} {
+            set plain 0
+            break
+        }
+        lappend loads [list {*}[iterm_location $load] $load]
+    }
+    if {!$plain || [llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap l $loads {lindex $l 0}]
+    set ys [lmap l $loads {lindex $l 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    if {[tcl::mathfunc::max {*}$xs] - $x0 <= $clone_reach && [tcl::mathfunc::max {*}$ys] - $y0 <= $clone_reach} {
+        continue
+    }
+    set squares {}
+    foreach load $loads {
+        lassign $load x y
+        dict lappend squares [list [expr {($x - $x0) / $clone_reach}] [expr {($y - $y0) / $clone_reach}]] $load
+    }
+    if {[dict size $squares] < 2} {
+        continue
+    }
+    # The square with the most registers stays on the gate itself.
+    set order [lsort -integer -decreasing -index 1 [lmap {key group} $squares {list $key [llength $group]}]]
+    set index 0
+    foreach item [lrange $order 1 end] {
+        set group [dict get $squares [lindex $item 0]]
+        set x [expr {round(double([tcl::mathop::+ {*}[lmap l $group {lindex $l 0}]]) / [llength $group])}]
+        set y [expr {round(double([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]]) / [llength $group])}]
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        set net  [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
+        $net setSigType CLOCK
+        foreach pin [$gate getITerms] {
+            if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set twin [$copy findITerm [[$pin getMTerm] getName]]
+            if {[$pin getNet] eq $gated} {
+                $twin connect $net
+            } else {
+                $twin connect [$pin getNet]
+            }
+        }
+        foreach load $group {
+            set pin [lindex $load 2]
+            $pin disconnect
+            $pin connect $net
+        }
+        $copy setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $copy setPlacementStatus PLACED
+        incr index
+        incr clone_cells
+    }
+    incr clone_gates
+}
+utl::info FLW 976 "$clone_gates clock gates with loads over more than 30 um copied $clone_cells times"
+
 set gates     {}
 set registers {}
 foreach iterm [$clock_net getITerms] {
