@@ -95,20 +95,96 @@ place: lane-place top-place
 final: lane-final lane-views top-final top-views
 
 # Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# A view older than its level's final database is refused, and a report
+# older than a final database that it reads is left out and named in the
+# MANIFEST, so that nothing of an earlier build is handed over.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+# DATABASE:SOURCE:TARGET for every view of a level (name, results, views)
+handoff_views = \
+    $(2)/6_final.odb:$(2)/6_final.gds:$(1)/$(1).gds \
+    $(2)/6_final.odb:$(2)/6_final.v:$(1)/$(1).v \
+    $(2)/6_final.odb:$(3)/$(1).lef:$(1)/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(2)/6_final.odb:$(3)/$(1)_$(corner).lib:$(1)/$(1)_$(corner).lib \
+        $(2)/6_final.odb:$(3)/$(1)_$(corner).spef:$(1)/$(1)_$(corner).spef)
+
+HANDOFF_VIEWS := $(call handoff_views,vpu_lane,$(LANE_RESULTS),$(LANE_VIEWS)) \
+                 $(call handoff_views,agogo_vpu,$(TOP_RESULTS),$(TOP_VIEWS))
+
+# SOURCE:TARGET:DATABASES of the reports that doc/budgets.rst names
+HANDOFF_LANE_ODB := $(LANE_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB  := $(TOP_RESULTS)/6_final.odb
+HANDOFF_BOTH_ODB := $(HANDOFF_LANE_ODB):$(HANDOFF_TOP_ODB)
+
+HANDOFF_REPORTS := \
+    $(OWN_LANE_SIGNOFF)/report.json:reports/vpu_lane_signoff.json:$(HANDOFF_LANE_ODB) \
+    $(OWN_TOP_SIGNOFF)/report.json:reports/agogo_vpu_signoff.json:$(HANDOFF_BOTH_ODB) \
+    $(OWN_FLAT)/flat_timing.rpt:reports/flat_timing.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_FLAT)/clock_report.rpt:reports/clock_report.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_BUILD)/ir_split.rpt:reports/ir_split.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_BUILD)/cells.rpt:reports/cells.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_BUILD)/partitions.rpt:reports/partitions.rpt:$(HANDOFF_BOTH_ODB)
 
 handoff: final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vpu_lane $(HANDOFF)/agogo_vpu
-	cp $(LANE_VIEWS)/vpu_lane.lef $(LANE_VIEWS)/vpu_lane.gds $(LANE_VIEWS)/vpu_lane_*.lib \
-	    $(LANE_VIEWS)/vpu_lane_*.spef $(HANDOFF)/vpu_lane/
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vpu_lane/vpu_lane.v
-	cp constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane/
-	cp $(TOP_VIEWS)/agogo_vpu.lef $(TOP_VIEWS)/agogo_vpu_*.lib $(TOP_VIEWS)/agogo_vpu_*.spef \
-	    $(HANDOFF)/agogo_vpu/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/agogo_vpu/agogo_vpu.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/agogo_vpu/agogo_vpu.v
-	cp constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu/
-	@echo "handoff: views in $(HANDOFF)"
+	@if [ "$(LANE_STAGE)" != 6_final ]; then \
+	    echo "handoff: FAIL: the lane views come from $(LANE_STAGE), not 6_final"; exit 1; fi
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vpu_lane $(HANDOFF)/agogo_vpu $(HANDOFF)/reports
+
+# views
+	status=0; \
+	for entry in $(HANDOFF_VIEWS); do \
+	    IFS=: read -r database source target <<< "$$entry"; \
+	    if [ ! -f "$$database" ]; then \
+	        echo "handoff: FAIL: missing database $$database"; status=1; \
+	    elif [ ! -f "$$source" ]; then \
+	        echo "handoff: FAIL: missing view $$source"; status=1; \
+	    elif [ "$$source" -ot "$$database" ]; then \
+	        echo "handoff: FAIL: $$source is older than $$database"; status=1; \
+	    else \
+	        cp "$$source" "$(HANDOFF)/$$target"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# constraints of each mode
+	$(PYTHON) scripts/mode_sdc.py constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane
+	$(PYTHON) scripts/mode_sdc.py constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu
+
+# budgets and reports
+	@if [ ! -f doc/budgets.rst ]; then echo "handoff: FAIL: missing doc/budgets.rst"; exit 1; fi
+	cp doc/budgets.rst $(HANDOFF)/budgets.rst
+	for entry in $(HANDOFF_REPORTS); do \
+	    IFS=: read -r source target databases <<< "$$entry"; \
+	    current=1; \
+	    for database in $${databases//:/ }; do \
+	        if [ ! "$$source" -nt "$$database" ]; then current=0; fi; \
+	    done; \
+	    if [ -f "$$source" ] && [ $$current = 1 ]; then \
+	        cp "$$source" "$(HANDOFF)/$$target"; \
+	    else \
+	        echo "handoff: $$source is absent or older than its databases, not copied"; \
+	    fi; \
+	done
+
+# manifest
+	commit=$$(git rev-parse HEAD); \
+	changed=$$(git status --porcelain --untracked-files=no); \
+	{ \
+	    echo "Agogo-VPU hand-off views, commit $$commit"; \
+	    if [ -n "$$changed" ]; then echo "The working tree differs from the commit in tracked files."; fi; \
+	    echo; \
+	    printf '%-36s %12s  %s\n' File Bytes SHA-256; \
+	    ( cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
+	        printf '%-36s %12s  %s\n' "$${file#./}" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d ' ' -f 1)"; \
+	    done ); \
+	    for entry in $(HANDOFF_REPORTS); do \
+	        IFS=: read -r source target databases <<< "$$entry"; \
+	        if [ ! -f "$(HANDOFF)/$$target" ]; then echo "Not handed over: $$target"; fi; \
+	    done; \
+	} > $(HANDOFF)/MANIFEST
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

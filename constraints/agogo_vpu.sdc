@@ -68,7 +68,11 @@ if {![info exists ::env(SDC_SCAN_EN_FREE)]} {
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driver, which write_timing_model would
+# otherwise add to every arc.
+if {![info exists ::env(SDC_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets against the mean register arrival

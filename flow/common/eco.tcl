@@ -11,7 +11,10 @@
 # resized cells are legalised, the wires of every net whose pins changed
 # are removed, and global and detailed routing run incrementally. The
 # result is kept only if the router leaves no violation and every net is
-# routed; otherwise the routed database stands and the log says why.
+# routed; otherwise the routed database stands and the log says why. Hold is
+# repaired to 0 ps (ECO_HOLD_MARGIN), a change of more than 100 cells
+# (ECO_MAX_CELLS) is not routed, and the detailed route stops after 16
+# passes (ECO_DR_END_ITER).
 #
 # Writes 5_4_eco.odb, 5_4_eco_cells.rpt (every cell added, removed or
 # resized) and 5_4_eco.rpt (figures before and after).
@@ -64,7 +67,16 @@ eco_extract before
 set before [eco_figures]
 eco_say [eco_line "routed database" $before]
 
-set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# Hold is repaired to 0 here, not to the flow's margin, so that only real
+# misses get buffers.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
+# A change of more cells than this is not routed incrementally: a forced
+# test with 1,488 hold buffers on the routed lane made the detailed route
+# diverge (459,213 markers at 40% of its first pass).
+set max_cells [expr {[env_var_exists_and_non_empty ECO_MAX_CELLS] ? $::env(ECO_MAX_CELLS) : 100}]
+# The detailed route of a change stops after this many passes; markers left
+# then reject the change.
+set end_iter [expr {[env_var_exists_and_non_empty ECO_DR_END_ITER] ? $::env(ECO_DR_END_ITER) : 16}]
 set need [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 ||
                 [dict get $before slew] || [dict get $before cap]}]
 if {[env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
@@ -182,6 +194,9 @@ set failed [catch {
         }
     }
     eco_say "$added cells added, $resized resized, $moved moved, $removed removed; wires of [dict size $touched] nets removed"
+    if {$added + $resized + $removed > $max_cells} {
+        error "[expr {$added + $resized + $removed}] changed cells, more than $max_cells for an incremental route"
+    }
 
     global_route -end_incremental
 
@@ -190,8 +205,9 @@ set failed [catch {
     # ----------------------------------------------------------------------------
     set drc_rpt $reports/5_4_eco_drc.rpt
     set args [list -output_drc $drc_rpt -verbose 1]
+    lappend args -droute_end_iter $end_iter
     foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                        OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+                        OR_SEED -or_seed OR_K -or_k} {
         if {[env_var_exists_and_non_empty $var]} {
             lappend args $flag $::env($var)
         }
