@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. closure.rst : runs toward sign-off of both levels
+.. ===========================================================================
+
+=====================================================
+Run record: closure of the top's IR, clock and slew
+=====================================================
+
+This record holds every run made to close the three classes that the
+uninterrupted ``make signoff`` of commit 6cb2a27 left open at the top
+(run record "one uninterrupted make signoff"): static IR drop, clock-pin
+slew at the typical corner and slew at the slow corner, with the post-route
+ECO stage and the closure ``make signoff`` from a clean checkout. Failed
+runs are listed with the others. Each run was made on this machine (15
+cores), with the thread count given.
+
+1 Classes before and after
+==========================
+
+=============================== ================================== ===================================== ==========================
+Class                           Before (make signoff, 6cb2a27)     After                                 Run
+=============================== ================================== ===================================== ==========================
+Top IR drop, VDD / VSS          2.75% / 2.71% (limit 2.0%)         see section 6                         closure make signoff
+Clock-pin slew at TT            99.9 ps on 30 pins (limit 60 ps)   see section 6                         closure make signoff
+Slew at SS                      0.3265 ns on 1 pin (limit 0.32 ns) see section 6                         closure make signoff
+=============================== ================================== ===================================== ==========================
+
+2 Static IR drop at the top
+===========================
+
+2.1 Cause
+---------
+
+The drop analysis of ``signoff`` is OpenROAD's ``analyze_power_grid``
+with each lane's power (56.69 mW, from the lane's own sign-off run) set on
+the lane instance and the feed points of ``signoff/agogo_vpu.bumps.toml``.
+The analysis was run the same way on the top's floorplan database (the grid
+alone, every cell but the lanes removed, 4 threads), and the network that it
+solves was written with ``write_pg_spice`` (``flow/common/pg_spice.tcl``).
+The tool's lines for the grid of commit 6cb2a27::
+
+    Net              : VDD
+    Worstcase IR drop: 1.91e-02 V
+    Percentage drop  : 2.72 %
+    Net              : VSS
+    Worstcase IR drop: 1.96e-02 V
+    Percentage drop  : 2.80 %
+
+These reproduce the sign-off figures (2.75% and 2.71%) within 0.1 point.
+Per lane, at the lane's terminal node (mV):
+
+======== ===== ===== ===== ===== ===== =====
+Rail     lane0 lane1 lane2 lane3 lane4 lane5
+======== ===== ===== ===== ===== ===== =====
+VDD      9.9   19.1  18.2  9.1   18.2  17.3
+VSS      4.6   16.2  18.4  5.4   17.4  19.6
+======== ===== ===== ===== ===== ===== =====
+
+The network shows how a lane's current enters: one terminal node per lane
+(``ITermNode_M1_57240_207177`` for ``u_lane0``) joins, through 1 mOhm
+each, a node on every one of the lane's 19 M6 supply pins of the rail at
+the lane's centre x. From there the current runs along each M6 pin (0.288
+um wide, 1.32 ohm per um) to the nearest M6-M7 vias, which stand only
+under the top's M7 straps. With M7 every 10.8 um and the lane origins every
+115.56 um, which 10.8 does not divide, each lane column meets the straps at
+another offset:
+
+========== ============ ================================== =====================================
+Column     Centre x     Nearest M7 strap of the rail        M6 resistance, each pin, both sides
+========== ============ ================================== =====================================
+0 (0, 3)   57.24        VDD 0.64 um, VSS 0.16 um            VDD 0.84 ohm east, 13.4 ohm west
+1 (1, 4)   172.82       VDD 3.86 um east, 6.94 um west      VDD 5.08 and 9.15 ohm
+2 (2, 5)   288.36       about 5 um on either side           similar to column 1
+========== ============ ================================== =====================================
+
+With 19 pins in parallel, column 0 puts about 0.04 ohm between the
+terminal and the M7 straps, the other columns about 0.17 ohm: at 81 mA that
+is 3.6 mV against 14 mV, the difference between the west lanes and the
+others. The rest (5 to 6 mV) is the path through M7, M8 and M9 to the feed
+points, about the same for every lane. The drop is therefore set by where
+the analysis feeds a lane's whole current in (one point, at its centre)
+and by how far that point lies from the top's M7 straps. The bump positions
+are not the cause: the nearest VDD bump of every lane lies 10.5 to 11.3 um
+east-west and 9.2 um north-south of its centre.
+
+Spread over the lane's M6 pin nodes instead, as the lane's own grid feeds
+them, the same network drops 0.71% (VDD) and 0.95% (VSS)
+(``scripts/ir_map.py``, model "spread").
+
+2.2 Grids tried
+---------------
+
+Each grid was built on the same floorplan database with pdngen and analysed
+as above (``analyze_power_grid``, 4 threads, about a minute each). The M7
+share is the part of M7 that the straps cover.
+
+======================================== ======== ======= ======= ====================
+Grid                                     M7 share VDD     VSS     Lanes (VDD, mV)
+======================================== ======== ======= ======= ====================
+M7 10.8 um (commit 6cb2a27)              10%      2.72%   2.80%   9.1 to 19.1
+M7 6.4 um, under the M9 straps           17%      1.88%   1.65%   11.2 to 13.2
+M7 3.2 um, everywhere                    34%      1.08%   1.22%   4.9 to 7.6
+M7 10.8 um and 3.2 um over the lanes     --       1.37%   0.71%   8.4 to 9.6
+  (lane grid; the core straps partly
+  overlap the lane straps)
+M7 6.42 um (115.56 / 18)                 17%      1.46%   1.29%   8.9 to 10.2
+M7 4.28 um (115.56 / 27), chosen         25%      1.33%   1.18%   8.2 to 9.3
+M7 3.21 um (115.56 / 36)                 34%      1.25%   1.10%   7.4 to 8.8
+======================================== ======== ======= ======= ====================
+
+A pitch that divides the lane pitch gives every lane the same straps over
+its own pins, and the offset puts a VSS strap 0.8 um west and a VDD strap
+0.8 um east of each lane's centre. Below 4.28 um the gain is small, and the
+lane grid (third and fourth rows) left the core grid's straps partly over
+the lane straps, which the design rules would have had to pass. The grid
+of commit e794cb4 uses 4.28 um. The own solver (``scripts/ir_map.py``) on
+the same networks gives, with the point model, 2.73% / 2.80% before and
+1.33% / 1.18% after, equal to the analysis', and with the spread model 0.71%
+/ 0.95% before and 0.55% / 0.59% after.
+
+Drop maps (point model, M6 and M7 nodes; generator ``make top-ir-maps`` with
+``TOP_IR_PDN`` set to the grid script of each commit):
+``doc/images/ir_top_before_vdd.png``, ``ir_top_before_vss.png``,
+``ir_top_after_vdd.png`` and ``ir_top_after_vss.png``.
+
+3 Clock-pin slew behind the scoreboard gates
+============================================
+
+The failing pins of the run of 6cb2a27 were the registers behind the
+``u_scoreboard`` slot clock gates, whose registers span about 113 um of the
+spine: one gate drove a tree whose leaves spread over that length. The
+tree step now gives a gate whose registers span more than 30 um one copy of
+itself for each 30 um square that holds its registers (commit 9618e20), on
+the same clock, enable and test-enable nets, before the tree is built; each
+copy gets its own tree from the column tap's gate root.
+
+- First attempt, failed: the copies were made after the list of gates had
+  been taken, so they stayed on the clock pin's net, before the trunk, and
+  got no tree (``FLW-0974 ... 44 clock gates``, ``FLW-0975 ... tree builder
+  on 51 nets``). The run was stopped at the tree step.
+- Second attempt, working build, 6 threads: ``FLW-0976 19 clock gates with
+  loads over more than 30 um copied 47 times``, ``FLW-0974 clock clk: 6 lane
+  pins, 91 clock gates, 720 registers``, ``FLW-0975 3 taps from clk; tree
+  builder on 99 nets``. The balance padded 100 groups to 472.1 ps with 180
+  delay buffers. Clock-pin slew at TT with placement parasitics, over all
+  3,577 register and gate clock pins: worst 37.0 ps, none over 60 ps.
+  Setup 0 ps worst negative, hold +7.93 ps after the tree's repair.
+
+4 Post-route ECO stage
+======================
+
+``flow/common/eco.tcl`` runs between routing and the final stage of each
+level (``make lane-eco``, ``make top-eco``; ``make lane-final`` and
+``top-final`` run it). Its report is ``5_4_eco.rpt`` and its cell list
+``5_4_eco_cells.rpt`` in the level's reports folder.
+
+- The timer's fanout count (``sta::max_fanout_violation_count``) crashed
+  the first run of the stage on the routed lane (signal 11 in
+  ``sta::CheckFanouts::check``). The stage counts slew and capacitance only;
+  sign-off's electrical check judges fanout.
+- Routed lane, 4 threads, nothing forced::
+
+      [INFO FLW-0960] routed database: setup 26.7 ps, hold 3.3 ps, slew 0, capacitance 0 pins
+      [INFO FLW-0960] nothing to repair: 0 cells added, 0 resized; the routed database is kept
+
+- Stage test with a hold margin of 15 ps forced, 4 threads: repair added
+  1,488 hold buffers and 1 slew buffer (``RSZ-0032``, ``RSZ-0038``), and
+  the incremental detailed route diverged (459,213 markers at 40% of its
+  first pass). The run was stopped. The stage now repairs hold to 0 ps,
+  refuses a change of more than 100 cells before routing it, and stops the
+  detailed route after 16 passes; a change with router markers left is
+  rejected and the routed database kept.
+- Stage test with a hold margin of 5 ps forced, 4 threads (before the
+  bounds): 2 cells added (``RSZ-0032``: 1 hold buffer, ``RSZ-0038``: 1 slew
+  buffer), wires of 4 nets removed. Result: see section 5.
+
+5 Other runs
+============
+
+- Top placement against lane views from the lane's floorplan (IR study
+  folder, 4 threads) stopped in global placement with ``[CRITICAL
+  RSZ-2008] buffering pin input286/Y: wire step options empty``. The same
+  scripts placed the top against the routed lane's views without it. The
+  IR study used only the floorplan.
+- Ring reset: a bench part written from the interface datasheet found that
+  a ``clk`` register access in the first ring cycle after a ring reset alone
+  ended with status 1. The ring station's copy of the core reset now runs
+  through a ring reset (commit 83e3d49); the top's bench passes 16 of 16
+  items, the lane's bench passes, and the top's mutants (86.7% of 30, 95.0%
+  of 20 control) and coverage pass (``signoff run ... --only
+  design,bench``, ``--only mutants,coverage``, 4 threads).
+
+6 Closure make signoff
+======================
+
+Not yet finished when this record was first written.
