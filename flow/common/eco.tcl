@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : post-route repair on the routed database, then incremental route
+# eco.tcl : post-route repair of the routed database and its new route
 # ============================================================================
 # Reads the routed database (5_3_fillcell.odb), extracts its parasitics and
 # measures slew and capacitance against Liberty's and the SDC's limits, and
@@ -8,12 +8,12 @@
 # sign-off's electrical check judges it.
 # With nothing to repair, the routed database is written on unchanged. Else
 # repair_design and repair_timing run on the routed parasitics, only new and
-# resized cells are legalised, the wires of every net whose pins changed
-# are removed, and global and detailed routing run incrementally. The
+# resized cells are legalised, and the design is routed again from a new
+# global route (its detailed route as long as the flow's own). The
 # result is kept only if the router leaves no violation and every net is
 # routed; otherwise the routed database stands and the log says why. Hold is
 # repaired to 0 ps (ECO_HOLD_MARGIN), a change of more than 100 cells
-# (ECO_MAX_CELLS) is not routed, and the detailed route stops after 16
+# (ECO_MAX_CELLS) is refused, and the detailed route stops after 64
 # passes (ECO_DR_END_ITER).
 #
 # Writes 5_4_eco.odb, 5_4_eco_cells.rpt (every cell added, removed or
@@ -70,18 +70,18 @@ eco_say [eco_line "routed database" $before]
 # Hold is repaired to 0 here, not to the flow's margin, so that only real
 # misses get buffers.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
-# A change of more cells than this is not routed incrementally: a forced
+# A change of more cells than this is refused before it is routed: a forced
 # test with 1,488 hold buffers on the routed lane made the detailed route
 # diverge (459,213 markers at 40% of its first pass).
 set max_cells [expr {[env_var_exists_and_non_empty ECO_MAX_CELLS] ? $::env(ECO_MAX_CELLS) : 100}]
-# The detailed route of a change stops after this many passes; markers left
-# then reject the change.
-set end_iter [expr {[env_var_exists_and_non_empty ECO_DR_END_ITER] ? $::env(ECO_DR_END_ITER) : 16}]
+# The detailed route of a change stops after this many passes (the router's
+# own default); markers left then reject the change.
+set end_iter [expr {[env_var_exists_and_non_empty ECO_DR_END_ITER] ? $::env(ECO_DR_END_ITER) : 64}]
 set need [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 ||
                 [dict get $before slew] || [dict get $before cap]}]
 if {[env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
     # Stage test only: ask hold repair for more margin than the flow, so
-    # that the repair and the incremental route have work to do.
+    # that the repair and the route have work to do.
     set hold_margin $::env(ECO_FORCE_HOLD_MARGIN)
     set need 1
     eco_say "stage test: hold margin $hold_margin ps forced"
@@ -114,7 +114,6 @@ set failed [catch {
     }
 
     remove_fillers
-    global_route -start_incremental
     set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
     set cap_margin  [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 10}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -187,18 +186,35 @@ set failed [catch {
             dict set touched $name $net
         }
     }
-    foreach net [dict values $touched] {
+    # The change is routed again as a whole, from a new global route. With
+    # only the touched nets' wires removed, the detailed router took every
+    # net's stored guides and routed them over their own wires: a forced
+    # test that added 2 cells reached 471,097 markers at 40% of the first
+    # pass, against 8,904 at the end of the flow's own first pass.
+    set wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr wires
         }
     }
-    eco_say "$added cells added, $resized resized, $moved moved, $removed removed; wires of [dict size $touched] nets removed"
+    eco_say "$added cells added, $resized resized, $moved moved, $removed removed; [dict size $touched] nets touched, wires of all $wires routed nets removed"
     if {$added + $resized + $removed > $max_cells} {
-        error "[expr {$added + $resized + $removed}] changed cells, more than $max_cells for an incremental route"
+        error "[expr {$added + $resized + $removed}] changed cells, more than $max_cells to be routed here"
     }
 
-    global_route -end_incremental
+    set access_args {}
+    foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[env_var_exists_and_non_empty $var]} {
+            lappend access_args $flag $::env($var)
+        }
+    }
+    pin_access {*}$access_args
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
     # ----------------------------------------------------------------------------
     # Incremental detailed route
