@@ -163,16 +163,22 @@ level (``make lane-eco``, ``make top-eco``; ``make lane-final`` and
       [INFO FLW-0960] routed database: setup 26.7 ps, hold 3.3 ps, slew 0, capacitance 0 pins
       [INFO FLW-0960] nothing to repair: 0 cells added, 0 resized; the routed database is kept
 
-- Stage test with a hold margin of 15 ps forced, 4 threads: repair added
-  1,488 hold buffers and 1 slew buffer (``RSZ-0032``, ``RSZ-0038``), and
-  the incremental detailed route diverged (459,213 markers at 40% of its
-  first pass). The run was stopped. The stage now repairs hold to 0 ps,
-  refuses a change of more than 100 cells before routing it, and stops the
-  detailed route after 16 passes; a change with router markers left is
-  rejected and the routed database kept.
-- Stage test with a hold margin of 5 ps forced, 4 threads (before the
-  bounds): 2 cells added (``RSZ-0032``: 1 hold buffer, ``RSZ-0038``: 1 slew
-  buffer), wires of 4 nets removed. Result: see section 5.
+- Stage test with a hold margin of 15 ps forced, 4 threads, with the wires
+  of the touched nets removed and global and detailed route run
+  incrementally: repair added 1,488 hold buffers and 1 slew buffer
+  (``RSZ-0032``, ``RSZ-0038``), and the detailed route diverged (459,213
+  markers at 40% of its first pass). The run was stopped. The stage now
+  repairs hold to 0 ps and refuses a change of more than 100 cells.
+- Stage test with a hold margin of 5 ps forced, 4 threads, same method: 2
+  cells added (1 hold buffer, 1 slew buffer), wires of 4 nets removed. The
+  detailed route again diverged (471,097 markers at 40% of its first pass;
+  the flow's own first pass on the lane ends at 8,904). The router had taken
+  every net's stored guides and routed them over their own wires. The run
+  was stopped. A change is now routed again as a whole: every signal wire
+  is removed, and pin access, global route and detailed route run as in the
+  flow (commit 8df34be).
+- Stage test with a hold margin of 5 ps forced, 4 threads, routed again as
+  a whole: see section 6.
 
 5 Other runs
 ============
