@@ -20,11 +20,16 @@ flop's setup fall on the capturing side, and clock to output on the
 launching side. The shares are derived in the design specification,
 section 7.3.
 
-The column "Measured worst slack" is filled from the closure sign-off run,
-see ``runs/``. It gives the worst setup slack at SS and the worst hold slack
-at SS and FF over the row's ports, in the flat timing of both levels with
-extracted parasitics. Until that run is recorded, its cells read "not yet
-measured".
+The column "Measured worst slack" is filled by ``make own-budgets``
+(``scripts/budget_slack.py``) from the sign-off folders of both levels. Each
+cell gives the worst setup slack at SS and the worst hold slack at SS and at
+FF over the row's ports, in ps, the lane side first and the spine side
+second. The lane side is the lane alone with its extracted parasitics,
+against the port delays below. The spine side is the top with its extracted
+parasitics and the lane's Liberty views, as the top's sign-off times it. It
+therefore includes the lane's own delay behind each pin, and it is the worst
+over the six lanes. Until a sign-off run is measured, the cells read "not
+yet measured".
 
 The lane's own sign-off checks only the lane's share, against the port
 delays below. The top's sign-off times the spine's share against the lane's
@@ -166,7 +171,12 @@ lanes 2 and 5 in column 2. The lengths are derived in the design
 specification, sections 7.2 and 7.3.
 
 The segments are listed below in the order in which data passes them. The
-measured columns are filled from the closure sign-off run, see ``runs/``.
+measured columns are filled by ``make own-budgets`` from the worst setup
+path of each segment at SS in func mode, in the top's timing with the lane's
+Liberty views. The wire delay is the sum of the net delays along that path
+and the buffer delay the sum of its buffer and inverter delays. Row "1 to 3"
+adds up the three load segments, whose worst paths need not carry the same
+bit.
 
 ====== ========================== ======================= ================ ============ ============
 Step   Segment                    Length                  Budget           Measured     Measured

@@ -13,6 +13,9 @@ OWN_JOBS         ?= 4
 OWN_LANE_SIGNOFF ?= build/signoff/vpu_lane
 OWN_TOP_SIGNOFF  ?= build/signoff/agogo_vpu
 
+# the lane's Liberty views, which the top's sign-off reads
+OWN_LANE_VIEWS   ?= build/vpu_lane/views
+
 # routed databases
 OWN_LANE_RESULTS ?= build/vpu_lane/results/asap7/vpu_lane/base
 OWN_TOP_RESULTS  ?= build/agogo_vpu/results/asap7/agogo_vpu/base
@@ -24,10 +27,12 @@ OWN_LANE_CTS_ODB ?= $(OWN_LANE_RESULTS)/4_cts.odb
 OWN_TOP_CTS_ODB  ?= $(OWN_TOP_RESULTS)/4_cts.odb
 
 OWN_FLAT     := $(OWN_BUILD)/flat
+OWN_BUDGETS  := $(OWN_BUILD)/budgets
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
 OWN_FAULTS   := $(OWN_BUILD)/faults
 
 .PHONY: own-checks own-flat-sessions own-flat-timing own-clock-report own-cells own-floorplan own-ir
+.PHONY: own-budgets
 .PHONY: own-estimate-inputs own-flat-sessions-estimate own-flat-timing-estimate own-clock-report-estimate
 .PHONY: own-checks-fail
 
@@ -59,6 +64,17 @@ own-floorplan:
 own-ir:
 	$(PYTHON) $(OWN_SCRIPTS)/ir_split.py --lane $(OWN_LANE_SIGNOFF) --top $(OWN_TOP_SIGNOFF) \
 	    --report $(OWN_BUILD)/ir_split.rpt
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+# Slack of each lane port group on both sides of the boundary, written into
+# the budgets document. OWN_BUDGETS_DOC= leaves the document as it is.
+OWN_BUDGETS_DOC ?= $(OWN_SCRIPTS)/../doc/budgets.rst
+
+own-budgets:
+	$(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --lane $(OWN_LANE_SIGNOFF) --top $(OWN_TOP_SIGNOFF) \
+	    --views $(OWN_LANE_VIEWS) --out $(OWN_BUDGETS) --jobs $(OWN_JOBS) $(if $(OWN_BUDGETS_DOC),--doc $(OWN_BUDGETS_DOC))
 
 # ----------------------------------------------------------------------------
 # Development mode
@@ -116,6 +132,23 @@ own-checks-fail: own-estimate-inputs
 	    --out $(OWN_FAULTS)/flat > $(OWN_FAULTS)/clock_report.log 2>&1; then \
 	    echo "clock_report.py passed lane wires ten times too heavy"; exit 1; fi
 	grep -q "FAIL: func_SS: insertion" $(OWN_FAULTS)/clock_report.log
+
+# budget slack without parasitics, and on a SPEF with a line cut in half
+	if $(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --lane $(OWN_FAULTS)/bare --top $(OWN_ESTIMATE)/agogo_vpu \
+	    --views $(OWN_LANE_VIEWS) --out $(OWN_FAULTS)/budget_bare > $(OWN_FAULTS)/budget_bare.log 2>&1; then \
+	    echo "budget_slack.py ran without parasitics"; exit 1; fi
+	grep -q "FAIL: no parasitics" $(OWN_FAULTS)/budget_bare.log
+	mkdir -p $(OWN_FAULTS)/budget_lane/parasitics
+	cp -r $(OWN_ESTIMATE)/vpu_lane/layout $(OWN_FAULTS)/budget_lane/
+	cp $(OWN_ESTIMATE)/vpu_lane/parasitics/FF.spef $(OWN_FAULTS)/budget_lane/parasitics/
+	$(PYTHON) $(OWN_FAULT_SCRIPTS)/damage_spef.py --cut \
+	    $(OWN_ESTIMATE)/vpu_lane/parasitics/SS.spef $(OWN_FAULTS)/budget_lane/parasitics/SS.spef
+	if $(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --estimated --modes func --lane $(OWN_FAULTS)/budget_lane \
+	    --top $(OWN_ESTIMATE)/agogo_vpu --views $(OWN_LANE_VIEWS) --out $(OWN_FAULTS)/budget \
+	    > $(OWN_FAULTS)/budget.log 2>&1; then \
+	    echo "budget_slack.py read a SPEF with a line cut in half"; exit 1; fi
+	grep -q "FAIL: sessions failed: lane_func_SS (" $(OWN_FAULTS)/budget.log
+	grep -q "syntax error" $(OWN_FAULTS)/budget.log
 
 # hold buffers and SLVT
 	$(PYTHON) $(OWN_FAULT_SCRIPTS)/damage_cells.py $(OWN_LANE_CTS_ODB) $(abspath $(OWN_FAULTS))/lane_cells.odb
