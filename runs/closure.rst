@@ -178,7 +178,21 @@ level (``make lane-eco``, ``make top-eco``; ``make lane-final`` and
   is removed, and pin access, global route and detailed route run as in the
   flow (commit 8df34be).
 - Stage test with a hold margin of 5 ps forced, 4 threads, routed again as
-  a whole: see section 6.
+  a whole (commit 8df34be). The stage's report::
+
+      routed database: setup 26.7 ps, hold 3.3 ps, slew 0, capacitance 0 pins
+      stage test: hold margin 5 ps forced
+      2 cells added, 0 resized, 0 moved, 0 removed; 4 nets touched, wires of all 31205 routed nets removed
+      after the change: setup 21.8 ps, hold 6.1 ps, slew 0, capacitance 0 pins
+      router markers 0, every net routed: yes
+      change kept
+
+  The cells were ``hold4758`` (HB4xp67_ASAP7_75t_R) and ``wire4757``
+  (BUFx16f_ASAP7_75t_R). The detailed route went from 12,526 markers after
+  its first pass to 0 in 7 passes and took 1 h 56 min at 4 threads, as long
+  as a route of the whole lane; the whole stage took 2 h 10 min. So a
+  change costs one more route of its level. The stage was not timed on the
+  top.
 
 5 Other runs
 ============
