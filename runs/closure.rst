@@ -17,13 +17,22 @@ cores), with the thread count given.
 1 Classes before and after
 ==========================
 
-=============================== ================================== ===================================== ==========================
-Class                           Before (make signoff, 6cb2a27)     After                                 Run
-=============================== ================================== ===================================== ==========================
-Top IR drop, VDD / VSS          2.75% / 2.71% (limit 2.0%)         see section 6                         closure make signoff
-Clock-pin slew at TT            99.9 ps on 30 pins (limit 60 ps)   see section 6                         closure make signoff
-Slew at SS                      0.3265 ns on 1 pin (limit 0.32 ns) see section 6                         closure make signoff
-=============================== ================================== ===================================== ==========================
+The table compares the top's sign-off figures of the make signoff of
+6cb2a27 with those of the closure make signoff of 8df34be (section 6), read
+by ``signoff run signoff/agogo_vpu.toml --only
+grid,power,ir,parasitics,slack,clocks,electrical -j 4`` on its databases.
+
+=============================== ================================== ======================================
+Class                           Before (6cb2a27)                   After (8df34be)
+=============================== ================================== ======================================
+Top IR drop, VDD                2.75% at u_lane1 (limit 2.0%)      1.347% (9.43 mV) at u_lane2, pass
+Top IR drop, VSS                2.71% at u_lane5                   1.071% (7.50 mV) at u_lane4, pass
+Clock-pin slew at TT            99.9 ps on 30 pins (limit 60 ps)   24.2 ps worst, 0 of 3,479 pins over
+Slew at SS                      0.3265 ns on 1 pin (limit 0.32 ns) 0.2966 ns worst (wire3466/A), 0 over
+Setup, func SS                  +40.5 ps                           +35.0 ps
+Hold, FF                        +2.5 ps                            +3.5 ps
+Clock skew at port registers    --                                 13.6 ps at SS (limit 62.5 ps)
+=============================== ================================== ======================================
 
 2 Static IR drop at the top
 ===========================
@@ -213,4 +222,36 @@ level (``make lane-eco``, ``make top-eco``; ``make lane-final`` and
 6 Closure make signoff
 ======================
 
-Not yet finished when this record was first written.
+``make signoff FLOW_CORES=10 CORES=5 SIGNOFF_ARGS=--record`` ran in a
+fresh clone of commit 8df34be placed beside the working checkout, so that
+``signoff``'s lock check read the locked limits, from an empty build folder.
+Two earlier starts, of commits 3966a2f and b8800d3, were stopped in the
+lane's placement and global route when the ECO stage was found to route a
+change wrongly (section 4); neither reached an ECO.
+
+================================ ============ ============================================
+Part                             Time         Result
+================================ ============ ============================================
+Lane flow, RTL to GDS and views  01:04-02:46  detailed route 59.7 min; ECO stage: nothing
+                                              to repair (setup +26.7 ps, hold +3.3 ps)
+Lane ``signoff run``             beside the   SIGNOFF PASS, 28 passed, lock compared
+                                 top's flow
+Top flow, RTL to GDS and views   02:46-04:23  detailed route 67.7 min; ECO stage: nothing
+                                              to repair (setup +43.5 ps, hold +2.0 ps, no
+                                              slew or capacitance miss)
+Hand-off views                   04:23        every view of both levels (MANIFEST)
+Top ``signoff run``              from 04:23   see below
+================================ ============ ============================================
+
+The machine also ran the CI trial and the ECO stage's forced test on the
+lane during the lane's flow, so the lane's times are longer than in the run
+of 6cb2a27; the thread count of the run was fixed at 10 (flow) and 5
+(sign-off).
+
+Lane sign-off: setup +22.3 ps (func SS), hold +6.2 ps (FF), IR 0.50%
+(3.49 mV), clock slew 24.0 ps, skew 30.8 ps, power 56.69 mW, utilisation
+54.6%, 30,162 cells after synthesis, mutants 93.3% and 100%, coverage
+99.8% lines and 99.6% branches, DRC 0, LVS pass.
+
+Top sign-off, partial run on the same databases (section 1): grid, power
+(343.74 mW), ir, parasitics, slack, clocks and electrical pass.
