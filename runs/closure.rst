@@ -253,5 +253,9 @@ Lane sign-off: setup +22.3 ps (func SS), hold +6.2 ps (FF), IR 0.50%
 54.6%, 30,162 cells after synthesis, mutants 93.3% and 100%, coverage
 99.8% lines and 99.6% branches, DRC 0, LVS pass.
 
+Lane release run, ``signoff run signoff/vpu_lane.toml --release -j 3`` on
+the same databases after the lane's sign-off had written its figures:
+``SIGNOFF PASS vpu_lane: 29 passed``, the record compared.
+
 Top sign-off, partial run on the same databases (section 1): grid, power
 (343.74 mW), ir, parasitics, slack, clocks and electrical pass.
