@@ -29,5 +29,5 @@ frozen_pass (top)           f8ab19a      final, no GDS  +0.003  0       +0.003  
 make_signoff (lane)         6cb2a27      GDS, sign-off  +0.022  0       +0.006  --         0     4,104
 make_signoff (top)          6cb2a27      GDS, FAIL      +0.041  0       +0.002  0          0     2,400
 closure (lane)              8df34be      GDS, PASS      +0.022  0       +0.006  --         0     4,103
-closure (top)               8df34be      GDS, sign-off  +0.035  0       +0.003  --         --    --
+closure (top)               8df34be      GDS, PASS      +0.035  0       +0.003  --         0     2,412
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

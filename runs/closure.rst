@@ -240,7 +240,7 @@ Top flow, RTL to GDS and views   02:46-04:23  detailed route 67.7 min; ECO stage
                                               to repair (setup +43.5 ps, hold +2.0 ps, no
                                               slew or capacitance miss)
 Hand-off views                   04:23        every view of both levels (MANIFEST)
-Top ``signoff run``              from 04:23   see below
+Top ``signoff run``              04:23-05:42  SIGNOFF PASS, 29 passed, lock compared
 ================================ ============ ============================================
 
 The machine also ran the CI trial and the ECO stage's forced test on the
@@ -257,5 +257,30 @@ Lane release run, ``signoff run signoff/vpu_lane.toml --release -j 3`` on
 the same databases after the lane's sign-off had written its figures:
 ``SIGNOFF PASS vpu_lane: 29 passed``, the record compared.
 
-Top sign-off, partial run on the same databases (section 1): grid, power
-(343.74 mW), ir, parasitics, slack, clocks and electrical pass.
+Top sign-off: ``SIGNOFF PASS agogo_vpu: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record`` (lock compared, levels and goals pass),
+from 04:23 to 05:42 (DRC 77 min). Setup +35.0 ps (func SS), hold +3.5 ps
+(FF), IR 1.347% (VDD) and 1.071% (VSS), clock-pin slew 24.2 ps at TT,
+power 343.74 mW, 11,197 cells after synthesis, cell area 2,412.1 um2, DRC 0,
+mutants 86.7% and 95.0%, coverage 99.9% lines and 99.8% branches. A
+partial run made beside it on the same databases (section 1) read the same
+grid, power, ir, parasitics, slack, clocks and electrical figures.
+
+Own checks on the closure databases, run from the clone with their own
+output folder while the run's own steps waited for the top's DRC (``make
+own-flat-timing own-clock-report own-cells own-floorplan``, 4 jobs, and
+``scripts/ir_split.py``):
+
+===================== ======= ==================================================
+Check                 Result  Figures
+===================== ======= ==================================================
+Flat timing           PASS    func SS setup +17.83 ps, FF hold +3.49 ps; shift
+                              SS +760.29 ps; no failing endpoint
+Clock report          PASS    latest sink 470.1 ps at SS, skew 62.8 ps (limits
+                              600 and 100 ps)
+Cell mix              PASS    hold buffers lane 1.79%, top 4.64% of cell area;
+                              SLVT lane 8.33%, top 4.78% of cells
+Partitions            PASS    lane 54.6%, spine 12.4%, channels 5.38 to 5.42 um
+IR split              PASS    VDD 0.499 + 1.347 = 1.846%, VSS 0.494 + 1.071 =
+                              1.564% (limit 3.0%)
+===================== ======= ==================================================
