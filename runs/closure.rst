@@ -284,3 +284,9 @@ Partitions            PASS    lane 54.6%, spine 12.4%, channels 5.38 to 5.42 um
 IR split              PASS    VDD 0.499 + 1.347 = 1.846%, VSS 0.494 + 1.071 =
                               1.564% (limit 3.0%)
 ===================== ======= ==================================================
+
+The run's own steps then passed the scan shift ("29 chains shift their
+netlist length and inversion") and the four-state simulation ("no control
+output unknown after reset (RTL and gates)"), and began its own checks
+again; the session ended before they and the run's wall time were
+recorded, so the run's own copy of those checks is not in this record.
