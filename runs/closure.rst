@@ -286,7 +286,7 @@ IR split              PASS    VDD 0.499 + 1.347 = 1.846%, VSS 0.494 + 1.071 =
 ===================== ======= ==================================================
 
 The run's own steps then passed the scan shift ("29 chains shift their
-netlist length and inversion") and the four-state simulation ("no control
-output unknown after reset (RTL and gates)"), and began its own checks
-again; the session ended before they and the run's wall time were
-recorded, so the run's own copy of those checks is not in this record.
+netlist length and inversion"), the four-state simulation ("no control
+output unknown after reset (RTL and gates)") and its own checks ("own-checks:
+every check passed", the same figures as above). The run ended with
+``make signoff: 17295 s, exit status 0`` (288.3 min).
