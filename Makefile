@@ -88,7 +88,7 @@ checks-fail: flow-ci
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
-.PHONY: place final handoff signoff
+.PHONY: place final handoff handoff-reports signoff
 
 place: lane-place top-place
 
@@ -123,6 +123,8 @@ HANDOFF_REPORTS := \
     $(OWN_TOP_SIGNOFF)/report.json:reports/agogo_vpu_signoff.json:$(HANDOFF_BOTH_ODB) \
     $(OWN_FLAT)/flat_timing.rpt:reports/flat_timing.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_FLAT)/clock_report.rpt:reports/clock_report.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_FLAT)/path_excerpts.rpt:reports/path_excerpts.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_BUDGETS)/budget_slack.rpt:reports/budget_slack.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_BUILD)/ir_split.rpt:reports/ir_split.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_BUILD)/cells.rpt:reports/cells.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_BUILD)/partitions.rpt:reports/partitions.rpt:$(HANDOFF_BOTH_ODB)
@@ -152,7 +154,14 @@ handoff: final
 	$(PYTHON) scripts/mode_sdc.py constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane
 	$(PYTHON) scripts/mode_sdc.py constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu
 
-# budgets and reports
+	$(MAKE) --no-print-directory handoff-reports
+
+# Budgets, reports and the manifest. make signoff runs this again after the
+# own checks, so that their reports of the same databases are handed over.
+handoff-reports:
+	@if [ ! -d $(HANDOFF)/vpu_lane ] || [ ! -d $(HANDOFF)/agogo_vpu ]; then \
+	    echo "handoff-reports: FAIL: no views in $(HANDOFF); run make handoff"; exit 1; fi
+	mkdir -p $(HANDOFF)/reports
 	@if [ ! -f doc/budgets.rst ]; then echo "handoff: FAIL: missing doc/budgets.rst"; exit 1; fi
 	cp doc/budgets.rst $(HANDOFF)/budgets.rst
 	for entry in $(HANDOFF_REPORTS); do \
@@ -201,5 +210,7 @@ signoff:
 	wait $$lane || status=1; tail -n 40 $(BUILD)/signoff_vpu_lane.log; \
 	$(SIGNOFF) run signoff/agogo_vpu.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift four-state own-checks || status=1; \
+	$(MAKE) --no-print-directory own-budgets OWN_BUDGETS_DOC= || status=1; \
+	$(MAKE) --no-print-directory handoff-reports || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee $(BUILD)/signoff_wall.txt; \
 	exit $$status

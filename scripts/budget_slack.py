@@ -581,7 +581,10 @@ def rewrite_doc(path, arguments, sessions):
         raise CheckError(f"no document {path}")
     lines = path.read_text().splitlines()
     rows = slack_rows(sessions, MODES)
-    run_text = f"{RUN_LINE} the sign-off folders ``{arguments.lane}`` and ``{arguments.top}``."
+    if arguments.run:
+        run_text = f"{RUN_LINE} {arguments.run}, read from the sign-off folders of both levels."
+    else:
+        run_text = f"{RUN_LINE} the sign-off folders ``{arguments.lane}`` and ``{arguments.top}``."
 
     # port groups
     for group in dict.fromkeys(group for group, _, _ in GROUPS):
@@ -651,6 +654,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--doc", help="write the figures into this copy of doc/budgets.rst")
+    parser.add_argument("--run", help="the run that made the sign-off folders, named in the document")
     parser.add_argument("--estimated", action="store_true",
                         help="development mode: accept parasitics estimated from placement")
     arguments = parser.parse_args()

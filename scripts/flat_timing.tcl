@@ -127,6 +127,12 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_arrivals clk $lanes [file join $out clock_pins.tsv]
 
+# path classes between the clock's groups, and hold buffers on the
+# load/store interface
+source [file join [file dirname [info script]] path_classes.tcl]
+write_path_classes $lanes [file join $out classes.tsv]
+write_hold_buffer_paths $lanes [file join $out holdbuf.tsv]
+
 figure complete 1
 
 } message]} {

@@ -9,6 +9,9 @@ PYTHON           ?= python3
 OWN_BUILD        ?= build/own
 OWN_JOBS         ?= 4
 
+# the run that the reports name
+OWN_RUN          ?= make in $(CURDIR), commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
 # sign-off folders of both levels
 OWN_LANE_SIGNOFF ?= build/signoff/vpu_lane
 OWN_TOP_SIGNOFF  ?= build/signoff/agogo_vpu
@@ -31,15 +34,15 @@ OWN_BUDGETS  := $(OWN_BUILD)/budgets
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
 OWN_FAULTS   := $(OWN_BUILD)/faults
 
-.PHONY: own-checks own-flat-sessions own-flat-timing own-clock-report own-cells own-floorplan own-ir
-.PHONY: own-budgets
+.PHONY: own-checks own-flat-sessions own-flat-timing own-clock-report own-path-excerpts own-cells own-floorplan own-ir
+.PHONY: own-budgets own-commit-reports
 .PHONY: own-estimate-inputs own-flat-sessions-estimate own-flat-timing-estimate own-clock-report-estimate
 .PHONY: own-checks-fail
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-own-checks: own-flat-timing own-clock-report own-cells own-floorplan own-ir
+own-checks: own-flat-timing own-clock-report own-path-excerpts own-cells own-floorplan own-ir
 	@echo "own-checks: every check passed"
 
 # One sta session for each mode and corner serves both the slack and the
@@ -53,6 +56,12 @@ own-flat-timing: own-flat-sessions
 
 own-clock-report: own-flat-sessions
 	$(PYTHON) $(OWN_SCRIPTS)/clock_report.py --out $(OWN_FLAT)
+
+# The worst paths of the flat sessions, as a short hand-off report.
+
+own-path-excerpts: own-flat-sessions
+	$(PYTHON) $(OWN_SCRIPTS)/path_excerpts.py --flat $(OWN_FLAT) --out $(OWN_FLAT)/path_excerpts.rpt \
+	    --run "$(OWN_RUN)"
 
 own-cells:
 	$(PYTHON) $(OWN_SCRIPTS)/cell_mix.py --lane $(OWN_LANE_ODB) --top $(OWN_TOP_ODB) --report $(OWN_BUILD)/cells.rpt
@@ -74,7 +83,16 @@ OWN_BUDGETS_DOC ?= $(OWN_SCRIPTS)/../doc/budgets.rst
 
 own-budgets:
 	$(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --lane $(OWN_LANE_SIGNOFF) --top $(OWN_TOP_SIGNOFF) \
-	    --views $(OWN_LANE_VIEWS) --out $(OWN_BUDGETS) --jobs $(OWN_JOBS) $(if $(OWN_BUDGETS_DOC),--doc $(OWN_BUDGETS_DOC))
+	    --views $(OWN_LANE_VIEWS) --out $(OWN_BUDGETS) --jobs $(OWN_JOBS) $(if $(OWN_BUDGETS_DOC),--doc $(OWN_BUDGETS_DOC) --run "$(OWN_RUN)")
+
+# ----------------------------------------------------------------------------
+# Committed reports
+# ----------------------------------------------------------------------------
+# Copies of the own reports of a signed-off run for doc/reports, under a
+# header naming the run (OWN_RUN).
+own-commit-reports:
+	$(PYTHON) $(OWN_SCRIPTS)/commit_reports.py --own $(OWN_BUILD) --run "$(OWN_RUN)" \
+	    --out $(OWN_SCRIPTS)/../doc/reports
 
 # ----------------------------------------------------------------------------
 # Development mode

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# ============================================================================
+# commit_reports.py : copies of the hand-off reports for the repository
+# ============================================================================
+# Copies the own reports of one run into doc/reports, each under a header
+# that names its generator and the run, so that reviewers read the same
+# figures as chip integration. A missing report fails; nothing is skipped.
+
+import argparse
+import sys
+from pathlib import Path
+
+# (source under the own folder, committed name, generator)
+REPORTS = [
+    ("flat/flat_timing.rpt", "flat_timing.rpt", "scripts/flat_timing.py"),
+    ("flat/path_excerpts.rpt", "path_excerpts.rpt", "scripts/path_excerpts.py"),
+    ("flat/clock_report.rpt", "clock_report.rpt", "scripts/clock_report.py"),
+    ("budgets/budget_slack.rpt", "budget_slack.rpt", "scripts/budget_slack.py"),
+    ("cells.rpt", "cells.rpt", "scripts/cell_mix.py"),
+    ("partitions.rpt", "partitions.rpt", "scripts/partition_report.py"),
+    ("ir_split.rpt", "ir_split.rpt", "scripts/ir_split.py"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--own", required=True, help="the own checks' folder of the run (build/own)")
+    parser.add_argument("--run", required=True, help="the run, as the reports name it")
+    parser.add_argument("--out", required=True, help="the folder of the committed copies")
+    arguments = parser.parse_args()
+    own, out = Path(arguments.own), Path(arguments.out)
+    missing = [source for source, _, _ in REPORTS if not (own / source).is_file()]
+    if missing:
+        print("commit reports: FAIL: missing " + ", ".join(str(own / source) for source in missing), file=sys.stderr)
+        return 1
+    out.mkdir(parents=True, exist_ok=True)
+    for source, name, generator in REPORTS:
+        header = [f"# Generated file: written by {generator} in the run below and copied by",
+                  "# scripts/commit_reports.py. Edit neither; run them again.",
+                  f"# Run: {arguments.run}",
+                  ""]
+        (out / name).write_text("\n".join(header) + (own / source).read_text())
+        print(f"commit reports: {out / name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
