@@ -31,6 +31,11 @@ therefore includes the lane's own delay behind each pin, and it is the worst
 over the six lanes. Until a sign-off run is measured, the cells read "not
 yet measured".
 
+The figures below come from the closure make signoff of commit 8df34be (run
+record "closure of the top's IR, clock and slew", runs/closure.rst),
+measured by the own scripts of commit 9d42eee, read from the sign-off
+folders of both levels.
+
 The lane's own sign-off checks only the lane's share, against the port
 delays below. The top's sign-off times the spine's share against the lane's
 Liberty view, an abstract, so its slack on these paths is an estimate. Only
@@ -46,10 +51,12 @@ reset registers. Their budgets are listed below.
 Mode   Dir  Ports               Lane      Spine     Hold      Measured worst
                                                     (min)     slack
 ====== ==== =================== ========= ========= ========= ==================
-func   in   ``iss_*``,          650 ps    600 ps    -50 ps    not yet measured
-            ``rst_n``
-shift  in   ``iss_*``,          5,000 ps  5,000 ps  -50 ps    not yet measured
-            ``rst_n``
+func   in   ``iss_*``,          650 ps    600 ps    -50 ps    setup 22.5, 342.0
+            ``rst_n``                                         hold SS 63.9, 204.4
+                                                              hold FF 6.2, 89.9
+shift  in   ``iss_*``,          5,000 ps  5,000 ps  -50 ps    setup 4372.5, 9092.0
+            ``rst_n``                                         hold SS 63.9, 204.4
+                                                              hold FF 6.2, 89.9
 ====== ==== =================== ========= ========= ========= ==================
 
 1.2 Load
@@ -63,14 +70,18 @@ The budgets are listed below.
 Mode   Dir  Ports               Lane      Spine     Hold      Measured worst
                                                     (min)     slack
 ====== ==== =================== ========= ========= ========= ==================
-func   in   ``ld_valid``,       650 ps    600 ps    -50 ps    not yet measured
-            ``ld_data``,
-            ``ld_present``
-shift  in   ``ld_valid``,       5,000 ps  5,000 ps  -50 ps    not yet measured
-            ``ld_data``,
-            ``ld_present``
-func   out  ``ld_credit``       500 ps    750 ps    -50 ps    not yet measured
-shift  out  ``ld_credit``       5,000 ps  5,000 ps  -50 ps    not yet measured
+func   in   ``ld_valid``,       650 ps    600 ps    -50 ps    setup 288.6, 503.3
+            ``ld_data``,                                      hold SS 113.2, 226.0
+            ``ld_present``                                    hold FF 17.8, 95.8
+shift  in   ``ld_valid``,       5,000 ps  5,000 ps  -50 ps    setup 4638.6, 9253.3
+            ``ld_data``,                                      hold SS 113.2, 226.0
+            ``ld_present``                                    hold FF 17.8, 95.8
+func   out  ``ld_credit``       500 ps    750 ps    -50 ps    setup 289.3, 770.1
+                                                              hold SS 86.0, 134.6
+                                                              hold FF 15.1, 59.7
+shift  out  ``ld_credit``       5,000 ps  5,000 ps  -50 ps    setup 4789.3, 9520.1
+                                                              hold SS 86.0, 134.6
+                                                              hold FF 15.1, 59.7
 ====== ==== =================== ========= ========= ========= ==================
 
 1.3 Store
@@ -85,18 +96,22 @@ full-cycle paths with no added register (design specification, section
 Mode   Dir  Ports               Lane      Spine     Hold      Measured worst
                                                     (min)     slack
 ====== ==== =================== ========= ========= ========= ==================
-func   out  ``st_valid``,       500 ps    750 ps    -50 ps    not yet measured
-            ``st_data``,
-            ``st_beat``,
+func   out  ``st_valid``,       500 ps    750 ps    -50 ps    setup 252.3, 636.6
+            ``st_data``,                                      hold SS 65.8, 103.8
+            ``st_beat``,                                      hold FF 6.6, 49.1
             ``st_active``,
             ``st_last``
-shift  out  ``st_valid``,       5,000 ps  5,000 ps  -50 ps    not yet measured
-            ``st_data``,
-            ``st_beat``,
+shift  out  ``st_valid``,       5,000 ps  5,000 ps  -50 ps    setup 4752.3, 9386.6
+            ``st_data``,                                      hold SS 65.8, 103.8
+            ``st_beat``,                                      hold FF 6.6, 49.1
             ``st_active``,
             ``st_last``
-func   in   ``st_credit``       650 ps    600 ps    -50 ps    not yet measured
-shift  in   ``st_credit``       5,000 ps  5,000 ps  -50 ps    not yet measured
+func   in   ``st_credit``       650 ps    600 ps    -50 ps    setup 337.8, 727.6
+                                                              hold SS 99.0, 250.0
+                                                              hold FF 9.3, 103.6
+shift  in   ``st_credit``       5,000 ps  5,000 ps  -50 ps    setup 4687.8, 9477.6
+                                                              hold SS 99.0, 250.0
+                                                              hold FF 9.3, 103.6
 ====== ==== =================== ========= ========= ========= ==================
 
 1.4 Scoreboard
@@ -110,12 +125,12 @@ budgets are listed below.
 Mode   Dir  Ports               Lane      Spine     Hold      Measured worst
                                                     (min)     slack
 ====== ==== =================== ========= ========= ========= ==================
-func   out  ``sb_done``,        500 ps    750 ps    -50 ps    not yet measured
-            ``sb_phase``,
-            ``sb_flags``
-shift  out  ``sb_done``,        5,000 ps  5,000 ps  -50 ps    not yet measured
-            ``sb_phase``,
-            ``sb_flags``
+func   out  ``sb_done``,        500 ps    750 ps    -50 ps    setup 282.3, 859.8
+            ``sb_phase``,                                     hold SS 68.1, 66.3
+            ``sb_flags``                                      hold FF 7.4, 26.6
+shift  out  ``sb_done``,        5,000 ps  5,000 ps  -50 ps    setup 4782.3, 9609.8
+            ``sb_phase``,                                     hold SS 68.1, 66.3
+            ``sb_flags``                                      hold FF 7.4, 26.6
 ====== ==== =================== ========= ========= ========= ==================
 
 1.5 Scan
@@ -131,12 +146,18 @@ below.
 Mode   Dir  Ports               Lane      Spine     Hold      Measured worst
                                                     (min)     slack
 ====== ==== =================== ========= ========= ========= ==================
-func   in   ``scan_en``,        625 ps    625 ps    0 ps      not yet measured
-            ``scan_in``
-shift  in   ``scan_en``,        5,000 ps  5,000 ps  0 ps      not yet measured
-            ``scan_in``
-func   out  ``scan_out``        625 ps    625 ps    0 ps      not yet measured
-shift  out  ``scan_out``        5,000 ps  5,000 ps  0 ps      not yet measured
+func   in   ``scan_en``,        625 ps    625 ps    0 ps      setup 418.2, 145.2
+            ``scan_in``                                       hold SS 38.2, 74.3
+                                                              hold FF 10.9, 25.9
+shift  in   ``scan_en``,        5,000 ps  5,000 ps  0 ps      setup 4793.2, 4520.1
+            ``scan_in``                                       hold SS 38.2, 74.3
+                                                              hold FF 10.9, 25.9
+func   out  ``scan_out``        625 ps    625 ps    0 ps      setup 408.1, 73.5
+                                                              hold SS 86.8, 176.2
+                                                              hold FF 36.6, 90.8
+shift  out  ``scan_out``        5,000 ps  5,000 ps  0 ps      setup 4783.1, 4448.5
+                                                              hold SS 86.8, 176.2
+                                                              hold FF 36.6, 90.8
 ====== ==== =================== ========= ========= ========= ==================
 
 1.6 Hold
@@ -178,30 +199,35 @@ and the buffer delay the sum of its buffer and inverter delays. Row "1 to 3"
 adds up the three load segments, whose worst paths need not carry the same
 bit.
 
+The figures below come from the closure make signoff of commit 8df34be (run
+record "closure of the top's IR, clock and slew", runs/closure.rst),
+measured by the own scripts of commit 9d42eee, read from the sign-off
+folders of both levels.
+
 ====== ========================== ======================= ================ ============ ============
 Step   Segment                    Length                  Budget           Measured     Measured
                                                                            wire delay   buffer delay
 ====== ========================== ======================= ================ ============ ============
-1      ``lsu_ld_*`` pins to the   Within 40 um of the     440 ps, of which not yet      not yet
-       west load registers        core's west edge        about 350 ps for measured     measured
+1      ``lsu_ld_*`` pins to the   Within 40 um of the     440 ps, of which 8.0 ps       68.5 ps
+       west load registers        core's west edge        about 350 ps for
                                                           buffer and wire
                                                           (estimate)
-2      West load register to the  Set by placement        1,250 ps cycle   not yet      not yet
-       distribution register                                               measured     measured
-3      Distribution register to   Ends at x = 327 to      600 ps, the      not yet      not yet
-       the load inputs of lanes   340 um                  spine's share    measured     measured
+2      West load register to the  Set by placement        1,250 ps cycle   30.7 ps      82.3 ps
+       distribution register
+3      Distribution register to   Ends at x = 327 to      600 ps, the      233.9 ps     117.4 ps
+       the load inputs of lanes   340 um                  spine's share
        2 and 5
-1 to 3 West pins to the farthest  About 390 um, 340 um    Three cycles     not yet      not yet
-       lane, in all               along the spine and                      measured     measured
+1 to 3 West pins to the farthest  About 390 um, 340 um    Three cycles     272.6 ps     268.2 ps
+       lane, in all               along the spine and
                                   49.45 um across
-4      Store outputs of lanes 2   From x = 286.36 um, up  750 ps, the      not yet      not yet
-       and 5 to the reorder       to 285 um along the     spine's share    measured     measured
+4      Store outputs of lanes 2   From x = 286.36 um, up  750 ps, the      32.7 ps      77.7 ps
+       and 5 to the reorder       to 285 um along the     spine's share
        window                     spine and 49.95 um
                                   across
-5      Output FIFO register to    Within 40 um of the     440 ps, clock to not yet      not yet
-       the ``lsu_st_*`` pins      core's west edge        pin              measured     measured
-6      ``lsu_st_ready`` pin to    Within 40 um of the     440 ps           not yet      not yet
-       the store output clock     core's west edge                         measured     measured
+5      Output FIFO register to    Within 40 um of the     440 ps, clock to 12.2 ps      133.8 ps
+       the ``lsu_st_*`` pins      core's west edge        pin
+6      ``lsu_st_ready`` pin to    Within 40 um of the     440 ps           14.1 ps      38.9 ps
+       the store output clock     core's west edge
        gates
 ====== ========================== ======================= ================ ============ ============
 
@@ -209,7 +235,95 @@ The clock gates of the store output register get their clock ahead of the
 flops that they gate, so the ``lsu_st_ready`` path has less than its 440 ps
 in practice.
 
-3 Reports
+Measured on the closure run (``reports/budget_slack.rpt``), the first cycle
+of a load spends 76.4 ps of wire and buffer delay (8.0 ps of wire) against
+the 440 ps, and the three cycles of a load to lanes 2 and 5 spend 540.8 ps
+in all, of which 272.6 ps is wire. The worst setup slack of each segment is
+40.5, 941.0 and 503.3 ps for steps 1 to 3, and 636.6, 139.4 and 36.8 ps for
+steps 4 to 6.
+
+3 Clock insertion and path classes
+==================================
+
+The clock ``clk`` reaches three groups of clocked cells: the SRAMs' clock
+pins, the lanes' flops and the spine's flops. Their arrivals come from the
+flat clock report (``reports/clock_report.rpt``), with both levels' netlists
+and extracted parasitics, in ps from the ``clk`` port, midway between the
+early and late arrival. The figures are those of the closure ``make
+signoff`` of commit 8df34be (run record "closure of the top's IR, clock and
+slew"), read by the own scripts of commit 9d42eee. The SRAM clock pins'
+arrivals rest on the SRAM's typical-only model, so they are estimates.
+
+====================== =============== =============== ===============
+Group                  SS min / mean / FF min / mean / Pins
+                       max             max
+====================== =============== =============== ===============
+SRAM clock pins        409.0 / 423.0 / 250.9 / 263.5 / 96 (``rclk`` and
+                       437.7           273.9           ``wclk`` of 48
+                                                       SRAMs)
+Lane flops             422.2 / 447.1 / 254.9 / 274.6 / 21,048
+                       470.1           292.7
+Spine flops            407.4 / 426.3 / 246.2 / 258.5 / 3,247
+                       450.6           275.8
+Lane clock pins        245.5 to 262.9  152.6 to 168.2  6
+====================== =============== =============== ===============
+
+The SRAMs get their clock 24.1 ps (SS) and 11.0 ps (FF) ahead of the mean
+flop of their lane, and the spine flops' mean arrival is 20.8 ps (SS) and
+16.1 ps (FF) ahead of the lane flops' mean. Skew over every flop and SRAM clock pin is
+62.8 ps at SS and 46.5 ps at FF; the latest sink is 470.1 ps at SS.
+
+Every path class between the three groups is listed below with its worst
+slack in func mode, from the flat timing's path classes
+(``reports/path_excerpts.rpt``). No path runs between the spine and an
+SRAM: every SRAM pin is driven and read inside its lane.
+
+=================== =================== ========= ========= =========
+From                To                  Setup SS  Hold SS   Hold FF
+=================== =================== ========= ========= =========
+Spine flops         Lane flops          260.24    195.32    79.52
+Lane flops          Spine flops         646.59    58.11     21.81
+Lane flops          SRAMs               187.56    60.19     10.25
+SRAMs               Lane flops          810.62    171.96    179.88
+Spine flops         SRAMs               no path   no path   no path
+SRAMs               Spine flops         no path   no path   no path
+=================== =================== ========= ========= =========
+
+The worst hold path of the whole cluster at FF (3.49 ps) runs between two
+spine flops, and the worst setup path (17.83 ps at SS) from the
+``lsu_st_ready`` pin to the store output clock gate, inside the spine. The cross-boundary classes keep at
+least 10.25 ps of hold at FF, on a lane's SRAM write mask.
+
+3.1 Hold repair on the load/store interface
+-------------------------------------------
+
+The flat timing also lists, for each part of the load/store interface, the
+worst setup path to each endpoint through it (up to 400) and the delay of
+the cells that hold repair inserted (``hold<N>``) on each. At SS in func
+mode:
+
+=================================== ====== ========= ========== ==============
+Part                                Paths  With hold Worst      Hold cells on
+                                           cells     setup      the worst path
+=================================== ====== ========= ========== ==============
+``lsu_ld_*`` pins                   201    200       21.54 ps   28.15 ps
+Lanes' ``ld_*`` pins                210    210       388.63 ps  306.67 ps
+Lanes' ``st_*`` pins                400    93        631.04 ps  61.47 ps
+``lsu_st_*`` pins                   211    1         17.83 ps   none
+=================================== ====== ========= ========== ==============
+
+Hold repair did take setup margin on the load side. On the worst path from
+the ``lsu_ld_*`` pins, 28.15 ps of hold cells leave 21.54 ps of slack, and
+on the load distribution to the lanes up to 350.57 ps of hold cells sit on
+a path, with 388.63 ps of slack left on the worst one. The spine's flops are
+clocked about 20 ps before the lanes' on average, and each level repairs
+hold against its own side of the -50 ps minimum delay at the lane's ports;
+the share of the hold cells that each level inserted on these paths was not
+measured. No setup path misses.
+The store side carries few hold cells, and the worst store output path has
+none.
+
+4 Reports
 =========
 
 ``make handoff`` copies this document and the reports listed below into
@@ -236,4 +350,17 @@ File in ``reports/``       Made by                       Contents
                                                          each level
 ``partitions.rpt``         ``make own-floorplan``        Utilization of each level and the
                                                          channels between the lanes
+``path_excerpts.rpt``      ``make own-path-excerpts``    Worst setup path in func and shift
+                                                         at SS, worst hold path at SS and
+                                                         FF, path classes and hold cells on
+                                                         the load/store interface
+``budget_slack.rpt``       ``make own-budgets``          Port-group slack on both sides of
+                                                         the boundary and the load/store
+                                                         segments
 ========================== ============================= ===================================
+
+``make signoff`` builds the views before the top's sign-off and refreshes
+the reports with ``make handoff-reports`` once its own checks have run.
+Copies of the own reports of the closure run, each under a header that
+names its generator and the run, are committed in ``doc/reports/`` (made by
+``make own-commit-reports``, ``scripts/commit_reports.py``).
