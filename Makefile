@@ -154,6 +154,12 @@ handoff: final
 	$(PYTHON) scripts/mode_sdc.py constraints/vpu_lane.sdc $(HANDOFF)/vpu_lane
 	$(PYTHON) scripts/mode_sdc.py constraints/agogo_vpu.sdc $(HANDOFF)/agogo_vpu
 
+# The manifest begins with the commit of the checkout that built the views.
+	{ \
+	    echo "Agogo-VPU hand-off views, commit $$(git rev-parse HEAD)"; \
+	    if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	        echo "The working tree differs from the commit in tracked files."; fi; \
+	} > $(HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory handoff-reports
 
 # Budgets, reports and the manifest. make signoff runs this again after the
@@ -161,6 +167,8 @@ handoff: final
 handoff-reports:
 	@if [ ! -d $(HANDOFF)/vpu_lane ] || [ ! -d $(HANDOFF)/agogo_vpu ]; then \
 	    echo "handoff-reports: FAIL: no views in $(HANDOFF); run make handoff"; exit 1; fi
+	@if ! head -n 1 $(HANDOFF)/MANIFEST 2>/dev/null | grep -q '^Agogo-VPU hand-off views, commit '; then \
+	    echo "handoff-reports: FAIL: $(HANDOFF)/MANIFEST does not name the views' commit"; exit 1; fi
 	mkdir -p $(HANDOFF)/reports
 	@if [ ! -f doc/budgets.rst ]; then echo "handoff: FAIL: missing doc/budgets.rst"; exit 1; fi
 	cp doc/budgets.rst $(HANDOFF)/budgets.rst
@@ -178,11 +186,14 @@ handoff-reports:
 	done
 
 # manifest
+# The views' lines of the manifest are kept; the reports' commit follows.
+	views=$$(grep -E '^(Agogo-VPU hand-off views, commit |The working tree differs)' $(HANDOFF)/MANIFEST | head -n 2); \
 	commit=$$(git rev-parse HEAD); \
 	changed=$$(git status --porcelain --untracked-files=no); \
 	{ \
-	    echo "Agogo-VPU hand-off views, commit $$commit"; \
-	    if [ -n "$$changed" ]; then echo "The working tree differs from the commit in tracked files."; fi; \
+	    echo "$$views"; \
+	    echo "Budgets and reports copied by the checkout at commit $$commit"; \
+	    if [ -n "$$changed" ]; then echo "Its working tree differs from the commit in tracked files."; fi; \
 	    echo; \
 	    printf '%-36s %12s  %s\n' File Bytes SHA-256; \
 	    ( cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
