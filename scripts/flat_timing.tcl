@@ -132,6 +132,7 @@ write_clock_arrivals clk $lanes [file join $out clock_pins.tsv]
 source [file join [file dirname [info script]] path_classes.tcl]
 write_path_classes $lanes [file join $out classes.tsv]
 write_hold_buffer_paths $lanes [file join $out holdbuf.tsv]
+write_port_groups [file join $out ports.tsv]
 
 figure complete 1
 

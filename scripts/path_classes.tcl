@@ -1,7 +1,7 @@
 # ============================================================================
 # path_classes.tcl : worst path of each class between the clock's groups
 # ============================================================================
-# Sourced by flat_timing.tcl once the flat cluster is timed. Two tables:
+# Sourced by flat_timing.tcl once the flat cluster is timed. Three tables:
 #
 # classes.tsv: the worst setup and hold path from each group of clocked
 # cells to each other group. The groups are the spine's registers, the
@@ -14,6 +14,9 @@
 # cell delay from the buffer's input to its output). This shows whether
 # hold repair took setup margin on the interface. The parts lsu_load_in and
 # lsu_store_out hold every lsu_ld_* and lsu_st_* port, of either direction.
+#
+# ports.tsv: the worst setup and hold path of each group of the cluster's
+# ports that has a budget of its own (write_port_groups, below).
 
 set PATHS_PER_GROUP 400
 set HOLD_BUFFER {^hold[0-9]+$}
@@ -134,6 +137,39 @@ proc write_hold_buffer_paths {lanes file} {
         }
         puts $table [join [list $part [llength $paths] $with_hold [format %.2f $worst] $hold_slack \
                                [format %.2f $hold_delay] $hold_count [format %.2f $most] $endpoint] \t]
+    }
+    close $table
+}
+
+# ports.tsv: the worst setup and hold path from or to each group of the
+# cluster's ports that has a budget of its own in the specification.
+proc write_port_groups {file} {
+    set groups [list \
+        sequencer_in  in  {seq_op_valid seq_op_data* rst_n} \
+        sequencer_out out {seq_op_ready seq_cmp_*} \
+        load_store_in in  {lsu_ld_valid lsu_ld_data* lsu_ld_mask* lsu_st_ready} \
+        load_store_out out {lsu_ld_ready lsu_st_*} \
+        ring_in       in  {ring_rst_n ring_in_*} \
+        ring_out      out {ring_out_*}]
+    set table [open $file w]
+    puts $table "group\tdirection\tcheck\tstate\tslack_ps\tstartpoint\tendpoint"
+    foreach {group direction patterns} $groups {
+        set ports [get_ports -quiet $patterns -filter "direction == [expr {$direction eq {in} ? {input} : {output}}]"]
+        if {![llength $ports]} {
+            error "no $direction port of the group $group"
+        }
+        foreach check {max min} {
+            if {$direction eq "in"} {
+                set path [find_timing_paths -from $ports -path_delay $check -group_path_count 1 -sort_by_slack]
+            } else {
+                set path [find_timing_paths -to $ports -path_delay $check -group_path_count 1 -sort_by_slack]
+            }
+            if {![llength $path]} {
+                error "no $check path of the port group $group"
+            }
+            set row [path_row $group $check $path]
+            puts $table [join [linsert [split $row \t] 1 $direction] \t]
+        }
     }
     close $table
 }

@@ -169,6 +169,39 @@ def hold_tables(flat):
     return lines
 
 
+PORT_HEADER = ["group", "direction", "check", "state", "slack_ps", "startpoint", "endpoint"]
+PORT_NAMES = {"sequencer_in": "seq_op_*, rst_n (in)", "sequencer_out": "seq_op_ready, seq_cmp_* (out)",
+              "load_store_in": "lsu_ld_* in, lsu_st_ready", "load_store_out": "lsu_ld_ready, lsu_st_* out",
+              "ring_in": "ring_rst_n, ring_in_* (in)", "ring_out": "ring_out_* (out)"}
+
+
+def port_tables(flat):
+    lines = ["Port groups of the cluster (func mode): worst setup and hold slack, ps",
+             "-" * 70]
+    rows = {}
+    for session in CLASS_SESSIONS:
+        path = flat / session / "ports.tsv"
+        for row in read_table(path, PORT_HEADER):
+            if row["state"] != "path":
+                raise ExcerptError(f"{path}: no path for the port group {row['group']}")
+            number(row["slack_ps"], path)
+            rows[(row["group"], row["check"], session)] = row
+    groups = list(dict.fromkeys(key[0] for key in rows))
+    lines.append(f"{'Ports':<30} {'Setup SS':>9} {'Hold SS':>9} {'Hold FF':>9}  Worst setup path at SS")
+    for group in groups:
+        cells = []
+        for check, session in (("max", "func_SS"), ("min", "func_SS"), ("min", "func_FF")):
+            row = rows.get((group, check, session))
+            if row is None:
+                raise ExcerptError(f"no {check} row of the port group {group} in {session}")
+            cells.append(row["slack_ps"])
+        worst = rows[(group, "max", "func_SS")]
+        lines.append(f"{PORT_NAMES.get(group, group):<30} {cells[0]:>9} {cells[1]:>9} {cells[2]:>9}  "
+                     f"{worst['startpoint']} -> {worst['endpoint']}")
+    lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="flat_timing.py's output folder")
@@ -189,7 +222,7 @@ def main():
             lines, worst = excerpt(flat, session, report, check)
             summary.append(f"{check:<6} {session:<9} worst slack {worst:9.2f} ps")
             body += lines + [""]
-        body = class_tables(flat) + hold_tables(flat) + body
+        body = port_tables(flat) + class_tables(flat) + hold_tables(flat) + body
     except ExcerptError as error:
         print(f"path excerpts: FAIL: {error}", file=sys.stderr)
         return 1
