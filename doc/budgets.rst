@@ -33,7 +33,7 @@ yet measured".
 
 The figures below come from the closure make signoff of commit 8df34be (run
 record "closure of the top's IR, clock and slew", runs/closure.rst),
-measured by the own scripts of commit 9d42eee, read from the sign-off
+measured by the own scripts of commit ff5dfb8, read from the sign-off
 folders of both levels.
 
 The lane's own sign-off checks only the lane's share, against the port
@@ -201,7 +201,7 @@ bit.
 
 The figures below come from the closure make signoff of commit 8df34be (run
 record "closure of the top's IR, clock and slew", runs/closure.rst),
-measured by the own scripts of commit 9d42eee, read from the sign-off
+measured by the own scripts of commit ff5dfb8, read from the sign-off
 folders of both levels.
 
 ====== ========================== ======================= ================ ============ ============
@@ -251,7 +251,7 @@ flat clock report (``reports/clock_report.rpt``), with both levels' netlists
 and extracted parasitics, in ps from the ``clk`` port, midway between the
 early and late arrival. The figures are those of the closure ``make
 signoff`` of commit 8df34be (run record "closure of the top's IR, clock and
-slew"), read by the own scripts of commit 9d42eee. The SRAM clock pins'
+slew"), read by the own scripts of commit ff5dfb8. The SRAM clock pins'
 arrivals rest on the SRAM's typical-only model, so they are estimates.
 
 ====================== =============== =============== ===============
@@ -322,6 +322,28 @@ the share of the hold cells that each level inserted on these paths was not
 measured. No setup path misses.
 The store side carries few hold cells, and the worst store output path has
 none.
+
+3.2 Cluster ports
+-----------------
+
+The cluster's own port budgets (design specification, section 7.2) are timed
+in the same flat sessions, with the sign-off constraints. The worst slack
+of each group in func mode is listed below, in ps.
+
+=================================== ================ ========= ========= =========
+Ports                               Budget           Setup SS  Hold SS   Hold FF
+=================================== ================ ========= ========= =========
+``seq_op_*``, ``rst_n`` (in)        500 ps           224.79    57.28     21.40
+``seq_op_ready``, ``seq_cmp_*``     560 ps           258.76    197.09    93.08
+(out)
+``lsu_ld_*`` (in), ``lsu_st_ready`` 810 ps           17.83     68.29     22.64
+``lsu_ld_ready``, ``lsu_st_*``      810 ps           158.42    68.21     27.90
+(out)
+``ring_rst_n``, ``ring_in_*`` (in)  50% of the ring  4,602.40  13.17     5.15
+                                    period
+``ring_out_*`` (out)                50% of the ring  4,696.37  151.75    77.18
+                                    period
+=================================== ================ ========= ========= =========
 
 4 Reports
 =========
