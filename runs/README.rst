@@ -30,4 +30,6 @@ make_signoff (lane)         6cb2a27      GDS, sign-off  +0.022  0       +0.006  
 make_signoff (top)          6cb2a27      GDS, FAIL      +0.041  0       +0.002  0          0     2,400
 closure (lane)              8df34be      GDS, PASS      +0.022  0       +0.006  --         0     4,103
 closure (top)               8df34be      GDS, PASS      +0.035  0       +0.003  --         0     2,412
+release 1.0 (lane)          8df34be      release, PASS  +0.022  0       +0.006  --         0     4,103
+release 1.0 (top)           8df34be      release, PASS  +0.035  0       +0.003  --         0     2,412
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

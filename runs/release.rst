@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. release.rst : run record of release 1.0
+.. ===========================================================================
+
+======================
+Release 1.0 run record
+======================
+
+1 What was released
+===================
+
+Release 1.0 is the pair of routed databases, with their views, that the
+closure ``make signoff`` built from a clean clone of commit 8df34be (run
+record "closure of the top's IR, clock and slew", section 6): ``vpu_lane``
+and ``agogo_vpu`` at ``6_final``, each with SIGNOFF PASS and the lock
+compared. Between 8df34be and the commit of this record, no file under
+``rtl/``, ``flow/``, ``constraints/``, ``signoff/``, ``tb/`` or
+``design.json`` changed; later commits changed documents, run records, the
+hand-off packaging in the Makefile and the own scripts that measure the
+databases.
+
+2 Release runs
+==============
+
+Each release run read the closure run's databases in the clone of 8df34be,
+whose ``runs/signoff.csv`` held the figures that the closure run had
+recorded (``--record``). A release run compares its figures with that
+record and cannot write it.
+
+================================= ============= ===========================================================
+Command                           Time          Verdict
+================================= ============= ===========================================================
+signoff run signoff/vpu_lane.toml 2026-12-24    "SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen,
+--release -j 3                    04:33-05:16   antenna, rebuilt, levels, faults"; record: 16 of 16 items
+                                                passed
+signoff run                       2026-12-24    "SIGNOFF PASS agogo_vpu: 30 passed; not applicable:
+signoff/agogo_vpu.toml --release  06:27-07:29   frozen, antenna, rebuilt, faults"; record: 17 of 17 items
+-j 6                                            passed
+================================= ============= ===========================================================
+
+A first attempt at the top's release run, before the closure run had
+written the top's figures into the record, stopped with ``SIGNOFF ERROR: CI
+and releases compare figures with the record; write it in a run of your
+own``; it judged nothing.
+
+The top's release run, check by check, in seconds from its start:
+
+============ ================ ===== ============ ================ =====
+Check        Items            s     Check        Items            s
+============ ================ ===== ============ ================ =====
+lock         2 of 2           0     clocks       16 of 16         526
+placement    4 of 4           27    sdc          21 of 21         531
+size         2 of 2           41    bench        16 of 16         631
+structure    7 of 7           48    routing      6 of 6           640
+design       14 of 14         54    coverage     3 of 3           651
+equiv        6 of 6           68    ir           2 of 2           728
+grid         7 of 7           131   lvs          7 of 7           769
+crossings    6 of 6           312   gatesim      24 of 24         902
+parasitics   3 of 3           314   rtl          7 of 7           970
+macros       7 of 7           372   mutants      2 of 2           2604
+electrical   13 of 13         372   drc          3 of 3           3675
+slack        30 of 30         374   levels       1 of 1           0
+corners      11 of 11         376   goals        2 of 2           0
+power        4 of 4           438   record       17 of 17         0
+exceptions   3 of 3           526
+constrained  19 of 19         526
+============ ================ ===== ============ ================ =====
+
+Its figures: setup slack +35.0 ps, hold slack +3.5 ps, 343.74 mW, 11,197
+cells after synthesis, cell area 2,412.1 um2, die 90,979 um2, 16,210 timed
+endpoints, 5 exceptions covering 572 endpoints, bench 4,192 cycles and 2
+dense elements per lane and cycle; the same as the closure run's.
+
+Notes that the top's release run printed, as it printed them:
+
+- drc: "the deck ran on 189 of the die's 945 windows; --seed draws
+  others", and "344614 markers lie in 17 rules that stock blocks break too,
+  and are not judged". The lane's runs read "36 of the die's 132 windows".
+- equiv: "compared only with scan_en = 0"; "not a full proof: 1 of 11586
+  compare points rest on 20000 random cycles
+  (u_control_regs.snap_flags[3])".
+- mutants: five survivors, listed in the README's known weaknesses (the
+  top's draw: 0, 2, 17 and 29 of the general draw, 100 of the control
+  draw); 86.7% and 95.0% caught against bars of 85% and 70%.
+
+3 Hand-off package
+==================
+
+The views are those of the closure run's ``make handoff`` (its MANIFEST
+names commit 8df34be). That run built the hand-off before its own checks,
+so its MANIFEST listed the reports as not handed over. The reports of the
+same databases were then made by the own scripts of commit ff5dfb8 (flat
+timing with path classes and port groups, clock report, path excerpts,
+budget slack, cell mix, partitions, IR split), and ``make handoff-reports``
+of commit 5292927 copied them, with the budgets, into a copy of that
+hand-off folder. Its MANIFEST names the views' commit (8df34be) and the
+commit that copied the reports, and lists every one of the nine reports.
+Copies of the reports are in ``doc/reports/``.
+
+Before these reports were made, ``make own-checks-fail`` was run again with
+the new flat timing script (path classes and port groups added) on the
+closure databases' estimates: "own-checks-fail: every damaged input was
+caught" (2026-12-24, 07:18 to 07:25). An earlier attempt had failed in its
+flat session, with ``invalid command name "Error:"`` in the session log,
+while the path class script was being edited; the repeat of that session
+alone, and then the whole target, passed.
+
+4 Not done for the release
+==========================
+
+- The views were not rebuilt from the commit of this record; they are the
+  closure run's.
+- No ``make signoff`` ran from the commit of this record. The flow inputs
+  are unchanged since 8df34be (section 1), so it would rebuild the same
+  databases only if the tools and thread counts are the same.
