@@ -318,8 +318,13 @@ on the load distribution to the lanes up to 350.57 ps of hold cells sit on
 a path, with 388.63 ps of slack left on the worst one. The spine's flops are
 clocked about 20 ps before the lanes' on average, and each level repairs
 hold against its own side of the -50 ps minimum delay at the lane's ports;
-the share of the hold cells that each level inserted on these paths was not
-measured. No setup path misses.
+most of the cells are the lane's own. In the lane's sign-off timing at SS,
+its ``ld_data[23]`` input passes eight hold buffers (about 190 ps) before
+its register, whose clock arrives 32 ps after the reference register, to
+meet the -50 ps minimum delay of section 1.6 with 10 ps of uncertainty at
+FF. The flat timing gives the class from spine flops to lane flops 79.5 ps
+of hold at FF, so the -50 ps budget is pessimistic by that much, and a
+budget nearer 0 ps would need far fewer cells. No setup path misses.
 The store side carries few hold cells, and the worst store output path has
 none.
 
