@@ -299,7 +299,11 @@ another of the same unit leaves no idle cycle between the two in any lane.
 An operation accepted while no other operation is in flight completes at
 most ``A + 24`` cycles after it was accepted, where ``A`` is the largest
 number of active elements in one lane. This holds for FMA and ALU
-operations and for a load whose beats are all offered at once. A store
+operations whose sources lie in distinct banks, and for a load whose beats
+are all offered at once. When ``k`` of an FMA or ALU operation's sources
+share one bank (``k`` is 2 or 3), they take turns at its read port, and the
+operation completes at most ``k x A + 24`` cycles after it was accepted. A
+``vadd.vv`` of two sources in one bank with ``A = 32`` takes 60 cycles. A store
 sends one beat per cycle, so while ``lsu_st_ready`` stays high it completes
 within ``max(A, B) + 24`` cycles, where ``B`` is the number of beats that it
 sends. A masked operation therefore takes time for its active elements

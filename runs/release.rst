@@ -79,9 +79,9 @@ Notes that the top's release run printed, as it printed them:
 - equiv: "compared only with scan_en = 0"; "not a full proof: 1 of 11586
   compare points rest on 20000 random cycles
   (u_control_regs.snap_flags[3])".
-- mutants: five survivors, listed in the README's known weaknesses (the
-  top's draw: 0, 2, 17 and 29 of the general draw, 100 of the control
-  draw); 86.7% and 95.0% caught against bars of 85% and 70%.
+- mutants: five survivors (0, 2, 17 and 29 of the general draw, 100 of the
+  control draw); 86.7% and 95.0% caught against bars of 85% and 70%.
+  Section 5 examines them.
 
 3 Hand-off package
 ==================
@@ -108,8 +108,87 @@ alone, and then the whole target, passed.
 4 Not done for the release
 ==========================
 
+- The DRC deck ran on the windows that the tool drew (189 of the top's 945,
+  36 of the lane's 132). Another draw of both levels was started after the
+  release (section 6).
+
 - The views were not rebuilt from the commit of this record; they are the
   closure run's.
 - No ``make signoff`` ran from the commit of this record. The flow inputs
   are unchanged since 8df34be (section 1), so it would rebuild the same
   databases only if the tools and thread counts are the same.
+
+5 Surviving mutants, examined
+=============================
+
+The survivors of the sign-off runs of 8df34be (top 0, 2, 17, 29, control
+100; lane 1, 29) were each built from the tool's own command for that
+mutant and run with every bench run. Every run passed with each mutant, and
+for top 0, 2, 17, 29 and lane 29 every run also took exactly as many cycles
+as without it. The clean bench passed at both levels in the same session
+(``signoff run --only design,bench,coverage``: 12 of 12 runs, 16.2 s in all
+at the top and 16.0 s in the lane; coverage 99.90% and 99.76% at the top,
+99.85% and 99.62% in the lane). No bench part was added for them.
+
+===== ================================= ===========================================
+Mut.  Change                            Finding
+===== ================================= ===========================================
+top   Lane 2 scoreboard: element 14     No output changes. That port's value is
+0     counts as written at a done value always the slot's own element count, so
+      of 13 or 14                       every element is marked written anyway
+top   Lane 1, bank 1 arbiter: request 4 No output changes after reset. The
+2     taken as set in the wrap-around   pointer stays one-hot, and the changed
+      search                            search result appears only while nothing
+                                        requests; it never reaches the grant
+top   Lane 1 read buffer 2: capture not At most one extra buffer load in the first
+17    cleared by reset                  reset cycle, whose data no read uses
+top   Load path room check: bit 4 of    The sum lies between 0 and 8 (eight
+29    the in-flight sum stuck at 0      buffer entries, one credit each), so bit
+                                        4 is never set
+top   Lane 4 ALU skip stage: ``sent``   Timing only. An ALU operation with no
+100   set at an operation switch        active element in lane 4 finishes 4 cycles
+                                        later, within the datasheet's bound
+lane  Bank 0 arbiter: the ALU's first   Timing only. The order of bank 0 reads
+1     source drops out of one search    changes when ALU and FMA share bank 0,
+                                        where the datasheet gives no bound
+lane  Store queue entry 2: done count   Changes only the lane's ``sb_done`` port,
+29    one lower for odd, non-final      below the target, and the final message
+      elements                          sets the full count. The lane's bench
+                                        sees only the cluster's ports
+===== ================================= ===========================================
+
+While examining lane 1, a vadd.vv with both sources in bank 0 and vl = 192
+(``A = 32``) took 60 cycles from acceptance to completion, against the
+``A + 24 = 56`` that the interface datasheet then stated for every FMA and
+ALU operation accepted alone. The bench had tested the bound only for
+sources in distinct banks. The datasheet now states the bound for bank
+conflicts separately (section 3.6): ``k x A + 24`` where ``k`` sources
+share a bank.
+
+The bench part ``test=masked`` now times 72 more operations accepted alone:
+six shapes with two or three sources in one bank (vadd.vv, vmslt.vv,
+vfmul.vv, two vfmadd.vv, vfnmsub.vv), unmasked at vl 1, 13, 100 and 192 and
+masked at vl 192 and 150 under four masks, each result stored after it so
+that the reference model checks it. Measured against ``k x A + 24``:
+
+================================ ===== =================== =============
+Case                             A     Cycles (ALU add,    Bound k = 2 /
+                                       compare, FMA k = 2, k = 3
+                                       FMA k = 3)
+================================ ===== =================== =============
+unmasked, vl 1                   1     14, 15, 18, 19      26 / 27
+unmasked, vl 100                 17    38, 39, 42, 51      58 / 75
+unmasked, vl 192                 32    60, 61, 64, 80      88 / 120
+every other element, vl 192      16    44, 45, 48, 64      56 / 72
+one full lane, vl 150            25    50, 51, 54, 67      74 / 99
+================================ ===== =================== =============
+
+The least margin over all 72 is 8 cycles (FMA, one active element per
+word). With the 72 limits lowered by 20 and by 9 cycles in a scratch copy of
+the vectors, the bench failed ("completed 14 cycles after acceptance, bound
+6"; "completed 18 cycles after acceptance, bound 17"); lowered by 8 it
+passed with a margin of 0. ``signoff run --only design,bench,coverage``
+passes at both levels with the new part (bench 16 of 16 items; coverage
+99.90% and 99.76% at the top, unchanged), and ``make vectors-check``
+passes. Gate-level runs and the mutant check with the new part are in
+section 6.

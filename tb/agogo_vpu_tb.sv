@@ -168,6 +168,7 @@ module agogo_vpu_tb;
     int          bound_limit = 0;
     longint      bound_op_number = 0;
     longint      bound_accept_cycle = 0;
+    longint      bound_least_margin = 0;
 
     // chaining: a store beat that must leave before its producer completes
     bit          chain_armed = 1'b0;
@@ -446,6 +447,8 @@ module agogo_vpu_tb;
             if (bound_active && completions == bound_op_number) begin
                 bound_active = 1'b0;
                 bounds_checked = bounds_checked + 1;
+                if (bounds_checked == 1 || longint'(bound_limit) - (cycle - bound_accept_cycle) < bound_least_margin)
+                    bound_least_margin = longint'(bound_limit) - (cycle - bound_accept_cycle);
                 if (cycle - bound_accept_cycle > longint'(bound_limit))
                     fail($sformatf("operation %024h completed %0d cycles after acceptance, bound %0d",
                                    op_word, cycle - bound_accept_cycle, bound_limit));
@@ -1861,6 +1864,8 @@ module agogo_vpu_tb;
                  ops_accepted, completions, load_beats, store_beats);
         $display("resets %0d, reset triggers hit %0d, finish-time bounds checked %0d, stalled store beats checked %0d, chained stores checked %0d, load completions checked %0d",
                  resets_done, triggers_hit, bounds_checked, stability_checks, chains_checked, loads_checked);
+        if (bounds_checked != 0)
+            $display("least finish-time margin %0d cycles", bound_least_margin);
         if (chain_armed)
             fail("a chained store beat was never transferred");
         if (measure_done) begin

@@ -253,9 +253,10 @@ class Case:
                 counts[index % LANES] += 1
         return counts
 
-    def bound(self, vl, masked, vm, store=False):
-        """Times the next operation, which must complete within A + 24 cycles."""
-        active = max(self.active_per_lane(vl, masked, vm))
+    def bound(self, vl, masked, vm, store=False, shared=1):
+        """Times the next operation, which must complete within A + 24 cycles, or
+        within k x A + 24 where k (shared) of its sources lie in one bank."""
+        active = shared * max(self.active_per_lane(vl, masked, vm))
         # A store moves at most one beat per cycle, so where its beats outnumber A the
         # bound counts beats instead (the specification's A + 24 cannot hold there).
         if store:
@@ -988,14 +989,14 @@ def test_random(seed):
 
 
 def test_masked():
-    """DR-13 all-zero masks on every unit, and the A + 24 finish-time bound."""
+    """DR-13 all-zero masks on every unit, and the A + 24 and k x A + 24 finish-time bounds."""
     case = Case("masked", 909)
     rng = case.rng
     case.stall()
     case.init_registers()
 
-    def timed(build, vl, masked, vm, store=False):
-        case.bound(vl, masked, vm, store)
+    def timed(build, vl, masked, vm, store=False, shared=1):
+        case.bound(vl, masked, vm, store, shared)
         build()
         case.idle()
 
@@ -1035,6 +1036,40 @@ def test_masked():
         timed(lambda: case.op(cluster.VSRA_VV, vd=16, vs1=4, vs2=5, vl=vl), vl, 0, 0)
         timed(lambda: case.store(15, vl=vl), vl, 0, 0, store=True)
         timed(lambda: case.load(17, case.random_vector(), vl=vl), vl, 0, 0)
+
+    # bank conflicts: k sources in one bank, each result stored after it
+    conflicts = [
+        (2, lambda vl, masked: case.op(cluster.VADD_VV, vd=18, vs1=8, vs2=16, vm=1, masked=masked, vl=vl),
+         lambda: case.store(18)),
+        (2, lambda vl, masked: case.op(cluster.VMSLT_VV, vd=4, vs1=9, vs2=17, vm=1, masked=masked, vl=vl),
+         lambda: case.store(22, masked=1, vm=4)),
+        (2, lambda vl, masked: case.op(cluster.VFMUL_VV, vd=19, vs1=10, vs2=26, vm=1, masked=masked, vl=vl),
+         lambda: case.store(19)),
+        (2, lambda vl, masked: case.op(cluster.VFMADD_VV, vd=20, vs1=11, vs2=12, vs3=27, vm=1, masked=masked, vl=vl),
+         lambda: case.store(20)),
+        (3, lambda vl, masked: case.op(cluster.VFMADD_VV, vd=24, vs1=8, vs2=16, vs3=24, vm=1, masked=masked, vl=vl),
+         lambda: case.store(24)),
+        (3, lambda vl, masked: case.op(cluster.VFNMSUB_VV, vd=21, vs1=13, vs2=29, vs3=5, vm=1, masked=masked, vl=vl),
+         lambda: case.store(21)),
+    ]
+    for vl in (1, 13, 100, VLMAX):
+        for shared, build, check in conflicts:
+            timed(lambda: build(vl, 0), vl, 0, 1, shared=shared)
+            check()
+
+    # one active element, one per word (k reads for each), random, one full lane
+    patterns = [
+        lambda: case.lane_mask([[17] if lane == 3 else [] for lane in range(LANES)]),
+        lambda: case.lane_mask([range(0, 32, 2) for lane in range(LANES)]),
+        lambda: rng.getrandbits(VLMAX),
+        lambda: case.lane_mask([range(32) if lane == LANES - 1 else [] for lane in range(LANES)]),
+    ]
+    for pattern in patterns:
+        case.set_mask(1, pattern(), scratch=30)
+        for vl in (VLMAX, PARTIAL_LENGTH):
+            for shared, build, check in conflicts:
+                timed(lambda: build(vl, 1), vl, 1, 1, shared=shared)
+                check()
     case.closing_check(vectors=list(range(32)), masks=list(range(8)))
     return case
 
