@@ -192,3 +192,24 @@ passes at both levels with the new part (bench 16 of 16 items; coverage
 99.90% and 99.76% at the top, unchanged), and ``make vectors-check``
 passes. Gate-level runs and the mutant check with the new part are in
 section 6.
+
+6 Runs after the release
+========================
+
+With the bench of commit 3968173 (section 5), on the closure databases:
+
+- ``signoff run signoff/vpu_lane.toml --only gatesim -j 3``: gatesim, 24 of
+  24 items passed (424 s).
+- ``signoff run signoff/agogo_vpu.toml --only gatesim -j 3``: gatesim, 24
+  of 24 items passed (261 s).
+- CI trial, ``.ci/run`` with an empty HOME on a clean clone of 3968173 with
+  the locked limits beside it: "make test: every step passed", 1,885 s.
+  Its mutant checks gave the same figures and survivors as the sign-off
+  runs (top 86.7% and 95.0%, lane 93.3% and 100%).
+- Another DRC draw of the lane, ``signoff run signoff/vpu_lane.toml --only
+  drc --seed 2 -j 3``: drc, 3 of 3 items passed (849 s), "the deck ran on
+  36 of the die's 132 windows".
+- Another DRC draw of the top, ``signoff run signoff/agogo_vpu.toml --only
+  drc --seed 2 -j 6``: drc, 3 of 3 items passed (2,928 s), "the deck ran on
+  189 of the die's 945 windows". Whether the two draws overlap was not
+  read, so together they cover at most 378 of the 945 windows.
