@@ -133,6 +133,7 @@ source [file join [file dirname [info script]] path_classes.tcl]
 write_path_classes $lanes [file join $out classes.tsv]
 write_hold_buffer_paths $lanes [file join $out holdbuf.tsv]
 write_port_groups [file join $out ports.tsv]
+write_hold_without_cells $lanes [file join $out nohold.tsv]
 
 figure complete 1
 

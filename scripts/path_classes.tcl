@@ -17,6 +17,10 @@
 #
 # ports.tsv: the worst setup and hold path of each group of the cluster's
 # ports that has a budget of its own (write_port_groups, below).
+#
+# nohold.tsv: the worst hold path to each endpoint through each lane port
+# group, with the delay of its hold cells and its slack less that delay,
+# an estimate of the slack without hold repair (loads and wires unchanged).
 
 set PATHS_PER_GROUP 400
 set HOLD_BUFFER {^hold[0-9]+$}
@@ -169,6 +173,29 @@ proc write_port_groups {file} {
             }
             set row [path_row $group $check $path]
             puts $table [join [linsert [split $row \t] 1 $direction] \t]
+        }
+    }
+    close $table
+}
+
+proc write_hold_without_cells {lanes file} {
+    set table [open $file w]
+    puts $table "part\tendpoint\tslack_ps\thold_cells_ps\twithout_ps"
+    foreach {part pattern} {issue iss_* load ld_* store st_* scoreboard sb_*} {
+        set pins [concat {*}[lmap lane $lanes {get_pins -quiet $lane/$pattern}]]
+        if {![llength $pins]} {
+            error "no lane pin $pattern"
+        }
+        set paths [find_timing_paths -through $pins -path_delay min -group_path_count 3000 \
+                       -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            error "no hold path through the lane pins $pattern"
+        }
+        foreach path $paths {
+            lassign [hold_buffer_delay $path] delay count
+            set slack [get_property $path slack]
+            puts $table [join [list $part [get_full_name [get_property $path endpoint]] [format %.2f $slack] \
+                                   [format %.2f $delay] [format %.2f [expr {$slack - $delay}]]] \t]
         }
     }
     close $table

@@ -202,6 +202,37 @@ def port_tables(flat):
     return lines
 
 
+NOHOLD_HEADER = ["part", "endpoint", "slack_ps", "hold_cells_ps", "without_ps"]
+
+
+def nohold_tables(flat):
+    lines = ["Hold at the lane boundary without its hold cells (func mode), ps",
+             "-" * 64,
+             "Worst hold path to each endpoint through the lanes' port group (up to 3000). Without: its",
+             "slack less the delay of its hold cells, an estimate with loads and wires unchanged.",
+             ""]
+    for session in CLASS_SESSIONS:
+        path = flat / session / "nohold.tsv"
+        groups = {}
+        for row in read_table(path, NOHOLD_HEADER):
+            for key in ("slack_ps", "hold_cells_ps", "without_ps"):
+                number(row[key], path)
+            groups.setdefault(row["part"], []).append(row)
+        lines.append(f"Session {session}")
+        lines.append(f"{'Lane pins':<11} {'Paths':>5} {'With cells':>10} {'Worst':>8} {'Most cells':>10} "
+                     f"{'Worst without':>13} {'Below 0':>7}")
+        for part, rows in groups.items():
+            worst = min(float(row["slack_ps"]) for row in rows)
+            most = max(float(row["hold_cells_ps"]) for row in rows)
+            without = min(float(row["without_ps"]) for row in rows)
+            cells = sum(1 for row in rows if float(row["hold_cells_ps"]) > 0)
+            below = sum(1 for row in rows if float(row["without_ps"]) < 0)
+            lines.append(f"{part:<11} {len(rows):>5} {cells:>10} {worst:>8.2f} {most:>10.2f} "
+                         f"{without:>13.2f} {below:>7}")
+        lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="flat_timing.py's output folder")
@@ -222,7 +253,7 @@ def main():
             lines, worst = excerpt(flat, session, report, check)
             summary.append(f"{check:<6} {session:<9} worst slack {worst:9.2f} ps")
             body += lines + [""]
-        body = port_tables(flat) + class_tables(flat) + hold_tables(flat) + body
+        body = port_tables(flat) + class_tables(flat) + hold_tables(flat) + nohold_tables(flat) + body
     except ExcerptError as error:
         print(f"path excerpts: FAIL: {error}", file=sys.stderr)
         return 1
