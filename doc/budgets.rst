@@ -251,7 +251,7 @@ flat clock report (``reports/clock_report.rpt``), with both levels' netlists
 and extracted parasitics, in ps from the ``clk`` port, midway between the
 early and late arrival. The figures are those of the closure ``make
 signoff`` of commit 8df34be (run record "closure of the top's IR, clock and
-slew"), read by the own scripts of commit ff5dfb8. The SRAM clock pins'
+slew"), read by the own scripts of commit f27d1ef. The SRAM clock pins'
 arrivals rest on the SRAM's typical-only model, so they are estimates.
 
 ====================== =============== =============== ===============
@@ -322,9 +322,25 @@ most of the cells are the lane's own. In the lane's sign-off timing at SS,
 its ``ld_data[23]`` input passes eight hold buffers (about 190 ps) before
 its register, whose clock arrives 32 ps after the reference register, to
 meet the -50 ps minimum delay of section 1.6 with 10 ps of uncertainty at
-FF. The flat timing gives the class from spine flops to lane flops 79.5 ps
-of hold at FF, so the -50 ps budget is pessimistic by that much, and a
-budget nearer 0 ps would need far fewer cells. No setup path misses.
+FF. The flat timing at FF also gives each boundary path's hold slack less
+the delay of its hold cells, an estimate of the slack without hold repair
+(loads and wires unchanged). It is listed below.
+
+=========== ====== ========== ========= ========== ============= =========
+Lane pins   Paths  With cells Hold FF   Most cells Worst without Below 0
+=========== ====== ========== ========= ========== ============= =========
+``iss_*``   3,000  3,000      79.52     107.93     15.04         0
+``ld_*``    210    210        54.24     135.60     -8.37         30
+``st_*``    1,051  133        44.52     87.73      35.05         0
+``sb_*``    264    264        21.81     26.04      3.37          0
+=========== ====== ========== ========= ========== ============= =========
+
+The issue group is cut at 3,000 paths. Without its cells, the load
+distribution would miss hold at FF on 30 of its 210 endpoints (worst -8.37
+ps), so cells are needed there, but the worst path keeps 54.24 ps with
+them, about 45 ps more than flat timing asks for. The issue paths would
+meet hold with none. The surplus comes from the -50 ps budget, which each
+level meets alone. No setup path misses.
 The store side carries few hold cells, and the worst store output path has
 none.
 

@@ -89,15 +89,16 @@ Notes that the top's release run printed, as it printed them:
 The views are those of the closure run's ``make handoff`` (its MANIFEST
 names commit 8df34be). That run built the hand-off before its own checks,
 so its MANIFEST listed the reports as not handed over. The reports of the
-same databases were then made by the own scripts of commit ff5dfb8 (flat
-timing with path classes and port groups, clock report, path excerpts,
-budget slack, cell mix, partitions, IR split), and ``make handoff-reports``
-of commit 5292927 copied them, with the budgets, into a copy of that
+same databases were then made by the own scripts of commit ff5dfb8
+(budget slack, cell mix, partitions, IR split) and of commit f27d1ef (flat
+timing with path classes, port groups and hold without hold cells, clock
+report, path excerpts), and ``make handoff-reports`` of the commit that
+carries this sentence copied them, with the budgets, into a copy of that
 hand-off folder. Its MANIFEST names the views' commit (8df34be) and the
 commit that copied the reports, and lists every one of the nine reports.
 Copies of the reports are in ``doc/reports/``.
 
-Before these reports were made, ``make own-checks-fail`` was run again with
+Before the reports of ff5dfb8 were made, ``make own-checks-fail`` was run again with
 the new flat timing script (path classes and port groups added) on the
 closure databases' estimates: "own-checks-fail: every damaged input was
 caught" (2026-12-24, 07:18 to 07:25). An earlier attempt had failed in its
