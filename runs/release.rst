@@ -92,11 +92,53 @@ so its MANIFEST listed the reports as not handed over. The reports of the
 same databases were then made by the own scripts of commit ff5dfb8
 (budget slack, cell mix, partitions, IR split) and of commit f27d1ef (flat
 timing with path classes, port groups and hold without hold cells, clock
-report, path excerpts), and ``make handoff-reports`` of the commit that
-carries this sentence copied them, with the budgets, into a copy of that
+report, path excerpts), and ``make handoff-reports`` of commit f8680e0
+copied them, with the budgets, into a copy of that
 hand-off folder. Its MANIFEST names the views' commit (8df34be) and the
 commit that copied the reports, and lists every one of the nine reports.
 Copies of the reports are in ``doc/reports/``.
+
+The MANIFEST of that package, as ``make handoff-reports`` of commit f8680e0
+wrote it:
+
+::
+
+    Agogo-VPU hand-off views, commit 8df34be728127eab13b83fff40e47425dd354cfa
+    Budgets and reports copied by the checkout at commit f8680e0b6a30993d2e6d65e68928802d44a11aa0
+    
+    File                                        Bytes  SHA-256
+    agogo_vpu/agogo_vpu.gds                  77262898  0fad9490ee00e186b9bbd6fd3d5e4a37975ec16d2eb6baae6197f6182df7c218
+    agogo_vpu/agogo_vpu.lef                    118843  59d597f56ab1ec957da0bac28d41d588c1949c76f9b54eb4a07f1b13fa4480ed
+    agogo_vpu/agogo_vpu.v                     2050721  b942d39a5ab06ef0b2d8d997d085a59b3e3249762b808a70c2acc60515d2971b
+    agogo_vpu/agogo_vpu_fast.lib               482354  8faee0d52bf541ddcfdd4a1ec84cbad84585d69609a9e57bf87e09f46161038b
+    agogo_vpu/agogo_vpu_fast.spef            25366413  1fa7fbf08b470b0b6567009653d5aa21b5b61c5bc0b3bf1825982fd5de90ce4b
+    agogo_vpu/agogo_vpu_func.sdc                 6462  e1dc9b61d7dcfd487afc7ec4a444095b0a8c719c4c8aaf59edf73b1f7dda7e7c
+    agogo_vpu/agogo_vpu_shift.sdc                6465  5d143ddbbb823437fb3f7286d00e6188ec7b3c8dedf6a8295fad36e87a960937
+    agogo_vpu/agogo_vpu_slow.lib               483404  6c0e178c89a3d8ea3737d673e9d87a7c56e16c51dd7dbbe4d05a01d91d23aeb0
+    agogo_vpu/agogo_vpu_slow.spef            25366413  b1729204597eba2a72db4559b90f08814fe69996ea2dce2f3f4da9286a740a10
+    agogo_vpu/agogo_vpu_typical.lib            482665  55c41936ebadac8f9c2568f3ed58a1b69a723d752a2eef0581bc65290d59d5d9
+    agogo_vpu/agogo_vpu_typical.spef         25366413  ed486807c1905472aa1c1c24a3811bc6b84ecd23725f6aa88e761fc0252404fd
+    budgets.rst                                 24158  161602a701489caeec8901948b3226a169172e03674478841a18d2ff52d19eef
+    reports/agogo_vpu_signoff.json              58577  cf7b8fa0dd90711df85e783571b573f96d1944d3594d1a42d66b05694820c20b
+    reports/budget_slack.rpt                    14601  e3624a8444949a4277cd2c6fd01307064d0686b072c5ec4b132cc1989b534a82
+    reports/cells.rpt                             837  315d2141897f72fc4d576822289e620ada5c06a6218722c226e7059a8aaa576d
+    reports/clock_report.rpt                    28582  fc2a6dcd103895d3b0a0cf6fa48662d534f6dfe9287b59423ae2b51b5cbf9efa
+    reports/flat_timing.rpt                       915  2d7185077022d030f780f170b3be20d6bc1520116ad5d575e8c11870662c3b40
+    reports/ir_split.rpt                          424  73e7eb3662a7a4fd7587ef6d94f90e3b68d7c3c41b366e709e80af9e0cbded9b
+    reports/partitions.rpt                        923  1228a3b04d90477c21df10e3ff0ed7f622b976e008e48fda92e71b31feb95eea
+    reports/path_excerpts.rpt                   25948  677d62ae804108737dd5b9bfe54473e734ae9aeecfaa5a1d820bc76f73dc14df
+    reports/vpu_lane_signoff.json               54134  79febda0e6f19a6ac7b2f3084ed0febe56b19474f4767e726a96eb410665e918
+    vpu_lane/vpu_lane.gds                    46984432  3292b8754173ba60cf04851c1cfef17cf9e687f37c9431bf1c1abe677b91baee
+    vpu_lane/vpu_lane.lef                       35911  178a2201061d0e15fd66453078e76a1e0dac6c12cf986a6f3ce74c104776c564
+    vpu_lane/vpu_lane.v                       3803329  ca3d166093effbb483c15399691dc2e57bf3c79f53fe5df54b03c77c6c79fdab
+    vpu_lane/vpu_lane_fast.lib                 178515  021e362fce3f5d9d3661804b7977565c4aec3dc66375c1beb138251724e236fa
+    vpu_lane/vpu_lane_fast.spef              57379094  3fdb1b8a1a354bc30c12dbc85da24b7526a537df42da795d128dfdf39619b7e6
+    vpu_lane/vpu_lane_func.sdc                   4245  cc6de0df781a5651701119225b229543f69287ebd9b2e80e5e67a75142d7a4cf
+    vpu_lane/vpu_lane_shift.sdc                  4248  b3f7d6c7d3c758ca9920e4ea803cd31606c09db63fa659a34a88c6ee20be95c7
+    vpu_lane/vpu_lane_slow.lib                 179113  feba4b55ad5b0ed76c7d703408a7043d16dabf7082c3003df8f97bf8e8e4208b
+    vpu_lane/vpu_lane_slow.spef              57379094  dfff2d15f11eede73286d836927e66195417e7fb5c9b23dd21727c7b58c71d3a
+    vpu_lane/vpu_lane_typical.lib              178725  aa297e87c5f7b656f1db6ce0285c2be2e0378b584c3457a48925c197c87fdf7e
+    vpu_lane/vpu_lane_typical.spef           57379094  a61393ca1f6897bda831441f50f378238c8d5962acd235128b637d3f280e8604
 
 Before the reports of ff5dfb8 were made, ``make own-checks-fail`` was run again with
 the new flat timing script (path classes and port groups added) on the
