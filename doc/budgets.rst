@@ -337,9 +337,9 @@ Lane pins   Paths  With cells Hold FF   Most cells Worst without Below 0
 
 The issue group is cut at 3,000 paths. Without its cells, the load
 distribution would miss hold at FF on 30 of its 210 endpoints (worst -8.37
-ps), so cells are needed there, but the worst path keeps 54.24 ps with
-them, about 45 ps more than flat timing asks for. The issue paths would
-meet hold with none. The surplus comes from the -50 ps budget, which each
+ps), so cells are needed there, but the worst path keeps 54.24 ps of hold
+slack with them, where flat timing needs none. The issue paths would meet
+hold with none. The surplus comes from the -50 ps budget, which each
 level meets alone. No setup path misses.
 The store side carries few hold cells, and the worst store output path has
 none.
