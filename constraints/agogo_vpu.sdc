@@ -78,7 +78,16 @@ if {![info exists ::env(SDC_VIEW)]} {
 # Port budgets against the mean register arrival
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+# The reference is the register nearest the mean arrival of the spine's
+# registers, as the top's flow and sign-off find it, where the lanes are
+# timing views. Flat timing of both netlists finds the same register before
+# it reads these constraints and names it in ::cluster_reference_pin, so
+# that the lanes' registers do not move the reference there.
+if {[info exists ::cluster_reference_pin]} {
+    set core_clock [list -clock clk -reference_pin [get_pins $::cluster_reference_pin]]
+} else {
+    set core_clock [at_mean_arrival clk]
+}
 set ring_clock [at_mean_arrival ring_clk]
 
 # In shift every port has half of its clock's period.

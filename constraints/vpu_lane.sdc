@@ -61,39 +61,48 @@ if {![info exists ::env(SDC_VIEW)]} {
 # Port budgets against the mean register arrival
 # ----------------------------------------------------------------------------
 # A lane port is a flop on both sides. In func the spine takes 600 ps ahead
-# of a lane input and 750 ps behind a lane output, and -50 ps covers the
-# skew between spine and lane sinks. In shift each side has half the period.
+# of a lane input and 750 ps behind a lane output; in shift each side has
+# half the period.
+#
+# The minimum delays come from flat timing of both levels (budgets, section
+# 1.6): an input's is the earliest data arrival at the port from the spine
+# (launching register's clock, clock to output and path to the pin) and an
+# output's is the hold uncertainty less the earliest arrival that the
+# spine's hold checks allow, each worst over every port of the group and
+# all lanes at FF, where hold binds, less a margin of 10 ps, in ps against
+# the lane's reference register. The lane repairs hold against these; the
+# spine's share is checked at the top against the lane's timing views.
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
 set half_period [expr {$clock_period / 2.0}]
 set input_max   [dict get [list func 600 shift $half_period] $mode]
 set output_max  [dict get [list func 750 shift $half_period] $mode]
-set skew_min    -50
+set min_delay   [dict create issue 10 load 6 st_credit 17 ld_credit -18 store -26 scoreboard -40]
 
 # issue
 set issue_inputs [get_ports {iss_* rst_n}]
 set_input_delay {*}$lane_clock -max $input_max $issue_inputs
-set_input_delay {*}$lane_clock -min $skew_min  $issue_inputs
+set_input_delay {*}$lane_clock -min [dict get $min_delay issue] $issue_inputs
 
 # load
 set load_inputs [get_ports {ld_valid ld_data* ld_present}]
 set_input_delay  {*}$lane_clock -max $input_max  $load_inputs
-set_input_delay  {*}$lane_clock -min $skew_min   $load_inputs
+set_input_delay  {*}$lane_clock -min [dict get $min_delay load] $load_inputs
 set_output_delay {*}$lane_clock -max $output_max [get_ports ld_credit]
-set_output_delay {*}$lane_clock -min $skew_min   [get_ports ld_credit]
+set_output_delay {*}$lane_clock -min [dict get $min_delay ld_credit] [get_ports ld_credit]
 
 # store
 set store_outputs [get_ports {st_valid st_data* st_beat* st_active st_last}]
 set_output_delay {*}$lane_clock -max $output_max $store_outputs
-set_output_delay {*}$lane_clock -min $skew_min   $store_outputs
+set_output_delay {*}$lane_clock -min [dict get $min_delay store] $store_outputs
 set_input_delay  {*}$lane_clock -max $input_max  [get_ports st_credit]
-set_input_delay  {*}$lane_clock -min $skew_min   [get_ports st_credit]
+set_input_delay  {*}$lane_clock -min [dict get $min_delay st_credit] [get_ports st_credit]
 
 # scoreboard
 set scoreboard_outputs [get_ports {sb_done* sb_phase* sb_flags*}]
 set_output_delay {*}$lane_clock -max $output_max $scoreboard_outputs
-set_output_delay {*}$lane_clock -min $skew_min   $scoreboard_outputs
+set_output_delay {*}$lane_clock -min [dict get $min_delay scoreboard] $scoreboard_outputs
 
 # scan
 set_input_delay  {*}$lane_clock -max $half_period [get_ports {scan_en scan_in*}]

@@ -18,52 +18,10 @@ proc picoseconds {seconds} {
 # driver reads as a session that did not finish.
 if {[catch {
 
-# libraries
-foreach library $::env(FLAT_LIBERTY) {
-    read_liberty $library
-}
-
-# netlists
-read_verilog $::env(FLAT_TOP_NETLIST)
-read_verilog $::env(FLAT_LANE_NETLIST)
-link_design agogo_vpu
-
-set lanes [lsort -dictionary [lmap cell [get_cells * -filter "ref_name == vpu_lane"] { get_full_name $cell }]]
+source [file join [file dirname [info script]] flat_design.tcl]
+set lanes [flat_read_design]
 figure lanes [join $lanes ,]
-if {[llength $lanes] != $::env(FLAT_LANE_COUNT)} {
-    error "[llength $lanes] vpu_lane instances, the RTL builds $::env(FLAT_LANE_COUNT)"
-}
-foreach lane $lanes {
-    if {![get_property [get_cells $lane] is_hierarchical]} {
-        error "$lane is linked as a library cell, not as the lane's netlist"
-    }
-}
-
-# parasitics
-proc read_parasitics {lanes} {
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach lane $lanes {
-        read_spef -path $lane $::env(FLAT_LANE_SPEF)
-    }
-}
-read_parasitics $lanes
-
-# constraints
-# The SDC takes its mode from SIGNOFF_MODE, which the driver sets. The port
-# budgets refer to the mean register arrival of the built tree, so the tree
-# is declared built before the SDC is read.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-
-# The SDC's set_load comes after the parasitics, and OpenSTA times such a
-# load wrongly until the parasitics are read again.
-read_parasitics $lanes
-
-foreach clock [all_clocks] {
-    if {![get_property $clock is_propagated]} {
-        error "clock [get_full_name $clock] is not propagated"
-    }
-}
+figure cluster_reference $::cluster_reference_pin
 
 # annotation
 # Drivers without parasitics are counted only where they have loads: the

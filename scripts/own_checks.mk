@@ -29,13 +29,18 @@ OWN_TOP_ODB      ?= $(OWN_TOP_RESULTS)/6_final.odb
 OWN_LANE_CTS_ODB ?= $(OWN_LANE_RESULTS)/4_cts.odb
 OWN_TOP_CTS_ODB  ?= $(OWN_TOP_RESULTS)/4_cts.odb
 
+# databases after global route
+OWN_LANE_GRT_ODB ?= $(OWN_LANE_RESULTS)/5_1_grt.odb
+OWN_TOP_GRT_ODB  ?= $(OWN_TOP_RESULTS)/5_1_grt.odb
+
 OWN_FLAT     := $(OWN_BUILD)/flat
 OWN_BUDGETS  := $(OWN_BUILD)/budgets
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
 OWN_FAULTS   := $(OWN_BUILD)/faults
+OWN_HOLD     := $(OWN_BUILD)/hold_drift
 
 .PHONY: own-checks own-flat-sessions own-flat-timing own-clock-report own-path-excerpts own-cells own-floorplan own-ir
-.PHONY: own-budgets own-commit-reports
+.PHONY: own-budgets own-commit-reports own-hold-drift
 .PHONY: own-estimate-inputs own-flat-sessions-estimate own-flat-timing-estimate own-clock-report-estimate
 .PHONY: own-checks-fail
 
@@ -84,6 +89,33 @@ OWN_BUDGETS_DOC ?= $(OWN_SCRIPTS)/../doc/budgets.rst
 own-budgets:
 	$(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --lane $(OWN_LANE_SIGNOFF) --top $(OWN_TOP_SIGNOFF) \
 	    --views $(OWN_LANE_VIEWS) --out $(OWN_BUDGETS) --jobs $(OWN_JOBS) $(if $(OWN_BUDGETS_DOC),--doc $(OWN_BUDGETS_DOC) --run "$(OWN_RUN)")
+
+# ----------------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------------
+# Hold slack of every endpoint after the clock tree, after global route and
+# routed with sign-off's SPEF, at both corners, and the margin that covers
+# its drop. The sessions run one at a time on OWN_JOBS threads.
+own-hold-drift:
+	$(PYTHON) $(OWN_SCRIPTS)/hold_drift.py --out $(OWN_HOLD) --threads $(OWN_JOBS) \
+	    --lane-cts $(OWN_LANE_CTS_ODB) --lane-grt $(OWN_LANE_GRT_ODB) --lane-routed $(OWN_LANE_ODB) \
+	    --lane-parasitics $(OWN_LANE_SIGNOFF)/parasitics \
+	    --top-cts $(OWN_TOP_CTS_ODB) --top-grt $(OWN_TOP_GRT_ODB) --top-routed $(OWN_TOP_ODB) \
+	    --top-parasitics $(OWN_TOP_SIGNOFF)/parasitics --views $(OWN_LANE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Lane port minimum delays
+# ----------------------------------------------------------------------------
+# The earliest arrival at each lane port in flat timing of a sign-off run,
+# and the minimum delays that the lane's constraints may take from it
+# (budgets, section 1.6). OWN_MIN_MARGIN is the margin in ps.
+OWN_MIN_MARGIN ?= 10
+OWN_MIN_BUDGET := $(OWN_BUILD)/min_budget
+
+.PHONY: own-lane-min-budget
+own-lane-min-budget:
+	$(PYTHON) $(OWN_SCRIPTS)/lane_min_budget.py --lane $(OWN_LANE_SIGNOFF) --top $(OWN_TOP_SIGNOFF) \
+	    --out $(OWN_MIN_BUDGET) --margin $(OWN_MIN_MARGIN) --jobs 2 --run "$(OWN_RUN)"
 
 # ----------------------------------------------------------------------------
 # Committed reports
@@ -168,6 +200,17 @@ own-checks-fail: own-estimate-inputs
 	grep -q "FAIL: sessions failed: lane_func_SS (" $(OWN_FAULTS)/budget.log
 	grep -q "syntax error" $(OWN_FAULTS)/budget.log
 
+# lane minimum delays from constraints without them, and without a lane
+	grep -v '^set min_delay' $(OWN_SCRIPTS)/../constraints/vpu_lane.sdc > $(OWN_FAULTS)/lane_no_min.sdc
+	if $(PYTHON) $(OWN_SCRIPTS)/lane_min_budget.py --lane $(OWN_FAULTS)/bare --top $(OWN_ESTIMATE)/agogo_vpu \
+	    --lane-sdc $(OWN_FAULTS)/lane_no_min.sdc --out $(OWN_FAULTS)/min_budget > $(OWN_FAULTS)/min_budget.log 2>&1; then \
+	    echo "lane_min_budget.py ran without the lane's minimum delays"; exit 1; fi
+	grep -q "FAIL: .*no 'set min_delay" $(OWN_FAULTS)/min_budget.log
+	if $(PYTHON) $(OWN_SCRIPTS)/lane_min_budget.py --lane $(OWN_FAULTS)/bare --top $(OWN_ESTIMATE)/agogo_vpu \
+	    --out $(OWN_FAULTS)/min_budget_bare > $(OWN_FAULTS)/min_budget_bare.log 2>&1; then \
+	    echo "lane_min_budget.py ran without parasitics"; exit 1; fi
+	grep -q "FAIL: no parasitics" $(OWN_FAULTS)/min_budget_bare.log
+
 # hold buffers and SLVT
 	$(PYTHON) $(OWN_FAULT_SCRIPTS)/damage_cells.py $(OWN_LANE_CTS_ODB) $(abspath $(OWN_FAULTS))/lane_cells.odb
 	if $(PYTHON) $(OWN_SCRIPTS)/cell_mix.py --lane $(OWN_FAULTS)/lane_cells.odb --top $(OWN_TOP_CTS_ODB) \
@@ -196,4 +239,19 @@ own-checks-fail: own-estimate-inputs
 	    --report $(OWN_FAULTS)/ir_none.rpt > $(OWN_FAULTS)/ir_none.log 2>&1; then \
 	    echo "ir_split.py passed a report without the figure"; exit 1; fi
 	grep -q "no figure ir_drop_pct" $(OWN_FAULTS)/ir_none.log
+
+# hold drift without the FF parasitics, and with a placement estimate as the SS ones
+	mkdir -p $(OWN_FAULTS)/hold_spef
+	cp $(OWN_ESTIMATE)/vpu_lane/parasitics/SS.spef $(OWN_FAULTS)/hold_spef/SS.spef
+	if $(PYTHON) $(OWN_SCRIPTS)/hold_drift.py --levels lane --out $(OWN_FAULTS)/hold_drift \
+	    --lane-cts $(OWN_LANE_CTS_ODB) --lane-routed $(OWN_LANE_CTS_ODB) --lane-parasitics $(OWN_FAULTS)/hold_spef \
+	    > $(OWN_FAULTS)/hold_missing.log 2>&1; then \
+	    echo "hold_drift.py ran without FF parasitics"; exit 1; fi
+	grep -q "FAIL: no parasitics .*FF.spef" $(OWN_FAULTS)/hold_missing.log
+	cp $(OWN_ESTIMATE)/vpu_lane/parasitics/SS.spef $(OWN_FAULTS)/hold_spef/FF.spef
+	if $(PYTHON) $(OWN_SCRIPTS)/hold_drift.py --levels lane --out $(OWN_FAULTS)/hold_drift \
+	    --lane-cts $(OWN_LANE_CTS_ODB) --lane-routed $(OWN_LANE_CTS_ODB) --lane-parasitics $(OWN_FAULTS)/hold_spef \
+	    > $(OWN_FAULTS)/hold_estimate.log 2>&1; then \
+	    echo "hold_drift.py took placement estimates as extracted parasitics"; exit 1; fi
+	grep -q "is a placement estimate" $(OWN_FAULTS)/hold_estimate.log
 	@echo "own-checks-fail: every damaged input was caught"

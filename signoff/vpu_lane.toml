@@ -46,7 +46,10 @@ sdc  = ["constraints/vpu_lane.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The lane's own budgets, derived in the plan's timing section: 0.60 ns in,
-# 0.75 ns out, and -50 ps minimum for the spread between spine and lane sinks.
+# 0.75 ns out. The minimum delays of each port group come from flat timing
+# of both levels (budgets, section 1.6) and stand in the lane's constraints;
+# the entries below bind them in both modes, ahead of the entries for every
+# port.
 [[timing.port]]
 name       = ["scan_*"]
 modes      = ["func", "shift"]
@@ -54,10 +57,40 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
+name     = ["iss_*", "rst_n"]
+modes    = ["func"]
+input_ns = [0.010, 0.60]
+
+[[timing.port]]
+name     = ["iss_*", "rst_n"]
+modes    = ["shift"]
+input_ns = [0.010, 5.0]
+
+[[timing.port]]
+name     = ["ld_valid", "ld_data*", "ld_present"]
+modes    = ["func"]
+input_ns = [0.006, 0.60]
+
+[[timing.port]]
+name     = ["ld_valid", "ld_data*", "ld_present"]
+modes    = ["shift"]
+input_ns = [0.006, 5.0]
+
+[[timing.port]]
+name     = ["st_credit"]
+modes    = ["func"]
+input_ns = [0.017, 0.60]
+
+[[timing.port]]
+name     = ["st_credit"]
+modes    = ["shift"]
+input_ns = [0.017, 5.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [-0.05, 0.60]
-output_ns = [-0.05, 0.75]
+input_ns  = [0.0, 0.60]
+output_ns = [-0.018, 0.75]
 
 [[timing.port]]
 name       = ["*"]

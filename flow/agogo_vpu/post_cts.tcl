@@ -194,6 +194,14 @@ proc pin_arrival {pin clock corner} {
     return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner] * 1e12}]
 }
 
+# A group's lead on the common target (0 but for the capture registers).
+proc group_offset {name} {
+    if {[dict exists $::groups $name offset]} {
+        return [dict get $::groups $name offset]
+    }
+    return 0.0
+}
+
 proc group_arrivals {clock corner} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -281,6 +289,123 @@ proc remove_unloaded {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Load/store capture registers
+# ----------------------------------------------------------------------------
+# The registers that capture the lsu_ld_* inputs and lsu_st_ready have a
+# minimum input delay of 0 against the reference register (design
+# specification, section 7.2), and their input path is one buffer and at
+# most a few gates. Clocked with the other registers they sit up to 40 ps
+# after the reference at FF, and hold repair then put up to 170 ps of
+# delay cells (at SS) on paths whose setup they share. These registers are
+# therefore balanced to CAPTURE_LEAD ps before the others at the slow
+# corner (about half of it at FF), which they have to spare: their setup
+# budget is 440 ps and their own path under 150 ps. The registers of the
+# column roots get a root of their own on their column's tap; a clock gate
+# whose registers all capture such an input takes the lead as it is. The
+# enables of clock gates are not captures: their gate's clock comes from
+# the gate's own tree.
+set capture_lead  35.0
+set capture_ports {lsu_ld_valid lsu_ld_data* lsu_ld_mask* lsu_st_ready}
+
+# registers whose data inputs the ports reach through logic, at most six
+# cells deep
+proc capture_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend frontier [$bterm getNet]
+                break
+            }
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
+                    continue
+                }
+                if {[scan_is_flop $inst]} {
+                    dict set found [$inst getName] $inst
+                    continue
+                }
+                if {[dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $found]
+}
+
+set captures {}
+foreach inst [capture_registers $capture_ports] {
+    foreach iterm [$inst getITerms] {
+        if {[dict exists $::register_pins [$iterm getName]]} {
+            dict set captures [dict get $::register_pins [$iterm getName]] $iterm
+        }
+    }
+}
+if {![dict size $captures]} {
+    utl::error FLW 985 "no register captures the load/store inputs"
+}
+
+set capture_roots 0
+dict for {name group} $::groups {
+    if {[dict exists $group lane]} {
+        continue
+    }
+    set mine [lmap pin [dict get $group registers] {expr {[dict exists $captures $pin] ? $pin : [continue]}}]
+    if {![llength $mine]} {
+        continue
+    }
+    if {[llength $mine] == [llength [dict get $group registers]] &&
+        [clock_gate_output [[dict get $group head] getInst]] ne ""} {
+        dict set ::groups $name offset [expr {-$capture_lead}]
+        utl::info FLW 986 [format "%s: %d capture registers, balanced %.1f ps early" $name [llength $mine] \
+            $capture_lead]
+        continue
+    }
+    # a root of their own on the group's tap, at their centre
+    set x 0.0
+    set y 0.0
+    set old_nets {}
+    set iterms [lmap pin $mine {dict get $captures $pin}]
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] ix iy
+        set x [expr {$x + $ix / double([llength $iterms])}]
+        set y [expr {$y + $iy / double([llength $iterms])}]
+        lappend old_nets [$iterm getNet]
+    }
+    set root [clock_buffer_insert clock_captures_[incr capture_roots] BUFx8_ASAP7_75t_L $x $y [dict get $group tap] $iterms]
+    foreach net [lsort -unique $old_nets] {
+        remove_unloaded $net
+    }
+    set rest [lmap pin [dict get $group registers] {expr {[dict exists $captures $pin] ? [continue] : $pin}}]
+    dict set ::groups $name registers $rest
+    dict set ::groups [$root getName] [dict create head [buffer_pin $root input] tap [dict get $group tap] \
+        registers $mine chain {} offset [expr {-$capture_lead}]]
+    utl::info FLW 986 [format "%s: %d capture registers moved from %s, balanced %.1f ps early" \
+        [$root getName] [llength $mine] $name $capture_lead]
+}
+
+# ----------------------------------------------------------------------------
 # Early feeds
 # ----------------------------------------------------------------------------
 # A clock gate with a deep tree behind it can arrive after the lanes, which
@@ -298,7 +423,8 @@ dict for {name group} $::groups {
 set late {}
 dict for {name group} $::groups {
     set head [dict get $group head]
-    if {[dict get $arrivals $name] > $target + $tolerance && [$head getNet] ne [dict get $group tap]} {
+    if {[dict get $arrivals $name] > $target + [group_offset $name] + $tolerance &&
+        [$head getNet] ne [dict get $group tap]} {
         dict lappend late [[dict get $group tap] getName] $head
     }
 }
@@ -327,7 +453,14 @@ dict for {tap heads} $late {
 # The latest group sets the target. The gates that stay on a gate tree get
 # the delay that they all need once, ahead of the tree's root.
 set arrivals [group_arrivals $clock $corner]
-set target   [tcl::mathfunc::max {*}[dict values $arrivals]]
+# A group with a lead (the capture registers) does not set the target: one
+# that arrives after its lead keeps its arrival.
+set target   -inf
+dict for {name arrival} $arrivals {
+    if {[group_offset $name] == 0.0} {
+        set target [expr {max($target, $arrival)}]
+    }
+}
 foreach root $gate_roots {
     set inst [$block findInst $root]
     if {$inst eq "NULL"} {
@@ -339,7 +472,8 @@ foreach root $gate_roots {
     }
     set need inf
     foreach gate $gates {
-        set need [expr {min($need, $target - [dict get $arrivals [[$gate getInst] getName]])}]
+        set gate_name [[$gate getInst] getName]
+        set need [expr {min($need, $target + [group_offset $gate_name] - [dict get $arrivals $gate_name])}]
     }
     set count [expr {max(0, int(floor($need / $step)))}]
     for {set n 0} {$n < $count} {incr n} {
@@ -358,7 +492,7 @@ for {set round 0} {$round < 6} {incr round} {
     set changed 0
     set worst   0.0
     dict for {name group} $::groups {
-        set error [expr {$target - [dict get $arrivals $name]}]
+        set error [expr {$target + [group_offset $name] - [dict get $arrivals $name]}]
         set worst [expr {max($worst, abs($error))}]
         if {$error > $tolerance} {
             for {set n [expr {max(1, round($error / $step))}]} {$n > 0} {incr n -1} {
@@ -380,8 +514,8 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 dict for {name group} $::groups {
-    puts [format "  %-70s %7.1f ps  %2d delay buffers" $name [dict get $arrivals $name] \
-        [llength [dict get $group chain]]]
+    puts [format "  %-70s %7.1f ps  %2d delay buffers  lead %.1f ps" $name [dict get $arrivals $name] \
+        [llength [dict get $group chain]] [expr {-[group_offset $name]}]]
 }
 
 global_connect

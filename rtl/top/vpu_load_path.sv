@@ -29,17 +29,24 @@ module vpu_load_path #(
     // West edge register
     // ------------------------------------------------------------------------
 
+    // The beat registers load whenever ready is high, and the valid flop
+    // records whether a beat was taken. The clock gate's enable is the
+    // ready flop, so no input port reaches a clock gate: a gate's clock
+    // arrives ahead of its registers by its own tree, and an enable from
+    // lsu_ld_valid had that much less of the port budget. A beat register
+    // loaded while lsu_ld_valid is low holds data that no stage reads,
+    // since the distribution registers load only behind edge_valid.
     logic                   edge_valid;
     logic [LANES-1:0][31:0] edge_data;
     logic [LANES-1:0]       edge_present;
-    logic                   edge_enable;
+    logic                   edge_taken;
     logic                   edge_clk;
 
-    assign edge_enable = lsu_ld_valid & lsu_ld_ready;
+    assign edge_taken = lsu_ld_valid & lsu_ld_ready;
 
     vpu_clock_gate u_edge_gate (
         .clk       (clk),
-        .enable    (edge_enable),
+        .enable    (lsu_ld_ready),
         .scan_en   (scan_en),
         .gated_clk (edge_clk)
     );
@@ -53,7 +60,7 @@ module vpu_load_path #(
         if (!rst_n)
             edge_valid <= 1'b0;
         else
-            edge_valid <= edge_enable;
+            edge_valid <= edge_taken;
     end
 
     // ------------------------------------------------------------------------
