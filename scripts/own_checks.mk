@@ -33,6 +33,10 @@ OWN_TOP_CTS_ODB  ?= $(OWN_TOP_RESULTS)/4_cts.odb
 OWN_LANE_GRT_ODB ?= $(OWN_LANE_RESULTS)/5_1_grt.odb
 OWN_TOP_GRT_ODB  ?= $(OWN_TOP_RESULTS)/5_1_grt.odb
 
+# constraints that the databases were built with
+OWN_LANE_SDC     ?= $(OWN_SCRIPTS)/../constraints/vpu_lane.sdc
+OWN_TOP_SDC      ?= $(OWN_SCRIPTS)/../constraints/agogo_vpu.sdc
+
 OWN_FLAT     := $(OWN_BUILD)/flat
 OWN_BUDGETS  := $(OWN_BUILD)/budgets
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
@@ -99,9 +103,9 @@ own-budgets:
 own-hold-drift:
 	$(PYTHON) $(OWN_SCRIPTS)/hold_drift.py --out $(OWN_HOLD) --threads $(OWN_JOBS) \
 	    --lane-cts $(OWN_LANE_CTS_ODB) --lane-grt $(OWN_LANE_GRT_ODB) --lane-routed $(OWN_LANE_ODB) \
-	    --lane-parasitics $(OWN_LANE_SIGNOFF)/parasitics \
+	    --lane-parasitics $(OWN_LANE_SIGNOFF)/parasitics --lane-sdc $(OWN_LANE_SDC) \
 	    --top-cts $(OWN_TOP_CTS_ODB) --top-grt $(OWN_TOP_GRT_ODB) --top-routed $(OWN_TOP_ODB) \
-	    --top-parasitics $(OWN_TOP_SIGNOFF)/parasitics --views $(OWN_LANE_VIEWS)
+	    --top-parasitics $(OWN_TOP_SIGNOFF)/parasitics --top-sdc $(OWN_TOP_SDC) --views $(OWN_LANE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Lane port minimum delays

@@ -23,6 +23,9 @@
 # an estimate of the slack without hold repair (loads and wires unchanged).
 
 set PATHS_PER_GROUP 400
+# A hold cell may sit only on a setup path of the load/store interface with
+# at least this much setup slack (ps), in the session's mode and corner.
+set HOLD_SETUP_LIMIT 150.0
 set HOLD_BUFFER {^hold[0-9]+$}
 
 proc class_groups {lanes} {
@@ -102,7 +105,7 @@ proc write_hold_buffer_paths {lanes file} {
         lane_store     [concat {*}[lmap lane $lanes {get_pins -quiet $lane/st_*}]] \
         lsu_store_out  [get_ports -quiet lsu_st_*]]
     set table [open $file w]
-    puts $table "part\tpaths\twith_hold\tworst_slack_ps\tworst_with_hold_ps\thold_delay_ps\thold_cells\tmost_hold_ps\tendpoint"
+    puts $table "part\tpaths\twith_hold\tworst_slack_ps\tworst_with_hold_ps\thold_delay_ps\thold_cells\tmost_hold_ps\thold_below_limit\tendpoint"
     foreach {part pins} $parts {
         if {![llength $pins]} {
             error "no pin of the load/store part $part"
@@ -115,6 +118,7 @@ proc write_hold_buffer_paths {lanes file} {
         set worst {}
         set worst_hold {}
         set with_hold 0
+        set below_limit 0
         set most 0.0
         foreach path $paths {
             set slack [get_property $path slack]
@@ -124,6 +128,9 @@ proc write_hold_buffer_paths {lanes file} {
             lassign [hold_buffer_delay $path] delay count
             if {$count > 0} {
                 incr with_hold
+                if {$slack < $::HOLD_SETUP_LIMIT} {
+                    incr below_limit
+                }
                 if {$delay > $most} {
                     set most $delay
                 }
@@ -140,7 +147,7 @@ proc write_hold_buffer_paths {lanes file} {
             set hold_slack [format %.2f $hold_slack]
         }
         puts $table [join [list $part [llength $paths] $with_hold [format %.2f $worst] $hold_slack \
-                               [format %.2f $hold_delay] $hold_count [format %.2f $most] $endpoint] \t]
+                               [format %.2f $hold_delay] $hold_count [format %.2f $most] $below_limit $endpoint] \t]
     }
     close $table
 }

@@ -86,7 +86,7 @@ def excerpt(flat, session, report, check):
 CLASS_SESSIONS = ["func_SS", "func_FF"]
 CLASS_HEADER = ["class", "check", "state", "slack_ps", "startpoint", "endpoint"]
 HOLD_HEADER = ["part", "paths", "with_hold", "worst_slack_ps", "worst_with_hold_ps", "hold_delay_ps",
-               "hold_cells", "most_hold_ps", "endpoint"]
+               "hold_cells", "most_hold_ps", "hold_below_limit", "endpoint"]
 CLASS_NAMES = {"spine": "spine flops", "lane": "lane flops", "sram": "SRAMs"}
 PART_NAMES = {"lsu_load_in": "lsu_ld_* pins, both directions", "lane_load": "lanes' ld_* pins, both directions",
               "lane_store": "lanes' st_* pins, both directions", "lsu_store_out": "lsu_st_* pins, both directions"}
@@ -153,18 +153,19 @@ def hold_tables(flat):
              "Paths: the worst setup path to each endpoint through the part, up to 400. With hold: those",
              "that pass a cell of hold repair (hold<N>). Worst with hold: the worst setup slack among them,",
              "and the delay of its hold cells. Most hold: the largest hold-cell delay on any of the paths.",
+             "Below 150: the paths with hold cells and less than 150 ps of setup slack.",
              ""]
     for session in CLASS_SESSIONS:
         path = flat / session / "holdbuf.tsv"
         lines.append(f"Session {session}")
         lines.append(f"{'Part':<40} {'Paths':>5} {'With hold':>9} {'Worst':>8} {'Worst with hold':>15} "
-                     f"{'Its hold':>8} {'Most hold':>9}")
+                     f"{'Its hold':>8} {'Most hold':>9} {'Below 150':>9}")
         for row in read_table(path, HOLD_HEADER):
             for key in ("worst_slack_ps", "worst_with_hold_ps", "hold_delay_ps", "most_hold_ps"):
                 number(row[key], path)
             lines.append(f"{PART_NAMES.get(row['part'], row['part']):<40} {row['paths']:>5} {row['with_hold']:>9} "
                          f"{row['worst_slack_ps']:>8} {row['worst_with_hold_ps']:>15} {row['hold_delay_ps']:>8} "
-                         f"{row['most_hold_ps']:>9}")
+                         f"{row['most_hold_ps']:>9} {row['hold_below_limit']:>9}")
         lines.append("")
     return lines
 

@@ -294,17 +294,20 @@ proc remove_unloaded {net} {
 # The registers that capture the lsu_ld_* inputs and lsu_st_ready have a
 # minimum input delay of 0 against the reference register (design
 # specification, section 7.2), and their input path is one buffer and at
-# most a few gates. Clocked with the other registers they sit up to 40 ps
-# after the reference at FF, and hold repair then put up to 170 ps of
-# delay cells (at SS) on paths whose setup they share. These registers are
-# therefore balanced to CAPTURE_LEAD ps before the others at the slow
-# corner (about half of it at FF), which they have to spare: their setup
-# budget is 440 ps and their own path under 150 ps. The registers of the
-# column roots get a root of their own on their column's tap; a clock gate
-# whose registers all capture such an input takes the lead as it is. The
-# enables of clock gates are not captures: their gate's clock comes from
-# the gate's own tree.
-set capture_lead  35.0
+# most a few gates. A port path gets no clock reconvergence credit between
+# the reference register and the capturing one, so at FF the reference's
+# early arrival (5% derate) meets the capture's late one, about 29 ps
+# apart at the same mean arrival. Clocked with the other registers, the
+# capture registers then needed up to 170 ps of hold cells (at SS) on
+# paths whose setup they share. They are therefore balanced capture_lead
+# ps before the others at the slow corner, about half of that at FF, which
+# their setup can spare: their budget is 440 ps and their own path is
+# under 150 ps. The lead stays below sign-off's 62.5 ps limit for port
+# registers against the mean. The registers of the column roots get a
+# root of their own on their column's tap; a clock gate whose registers
+# all capture such an input takes the lead as it is. The enables of clock
+# gates are not captures: their gate's clock comes from the gate's tree.
+set capture_lead  45.0
 set capture_ports {lsu_ld_valid lsu_ld_data* lsu_ld_mask* lsu_st_ready}
 
 # registers whose data inputs the ports reach through logic, at most six
