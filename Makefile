@@ -127,7 +127,9 @@ HANDOFF_REPORTS := \
     $(OWN_BUDGETS)/budget_slack.rpt:reports/budget_slack.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_BUILD)/ir_split.rpt:reports/ir_split.rpt:$(HANDOFF_BOTH_ODB) \
     $(OWN_BUILD)/cells.rpt:reports/cells.rpt:$(HANDOFF_BOTH_ODB) \
-    $(OWN_BUILD)/partitions.rpt:reports/partitions.rpt:$(HANDOFF_BOTH_ODB)
+    $(OWN_BUILD)/partitions.rpt:reports/partitions.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_MIN_BUDGET)/lane_min_budget.rpt:reports/lane_min_budget.rpt:$(HANDOFF_BOTH_ODB) \
+    $(OWN_HOLD)/hold_drift.rpt:reports/hold_drift.rpt:$(HANDOFF_BOTH_ODB)
 
 handoff: final
 	@if [ "$(LANE_STAGE)" != 6_final ]; then \
@@ -222,6 +224,7 @@ signoff:
 	$(SIGNOFF) run signoff/agogo_vpu.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift four-state own-checks || status=1; \
 	$(MAKE) --no-print-directory own-budgets OWN_BUDGETS_DOC= || status=1; \
+	$(MAKE) --no-print-directory own-lane-min-budget own-hold-drift || status=1; \
 	$(MAKE) --no-print-directory handoff-reports || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee $(BUILD)/signoff_wall.txt; \
 	exit $$status

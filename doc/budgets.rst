@@ -163,20 +163,89 @@ shift  out  ``scan_out``        5,000 ps  5,000 ps  0 ps      setup 4783.1, 4448
 1.6 Hold
 --------
 
-The minimum delay of -50 ps on every lane data port covers a spine register
-clocked ahead of a lane register, or a lane register clocked ahead of a
-spine register, by up to 50 ps. Hold is fixed on the data paths inside each
-partition, at SS and FF, and never by skewing a port register. The budget
-is made up as listed below.
+Each port group's minimum delay (the column "Hold (min)" above is that of
+release 1.0, -50 ps on every group) comes from flat timing of both levels:
+``make own-lane-min-budget`` (``scripts/lane_min_budget.py``) times the flat
+cluster of a sign-off run in func mode, one session a corner, and gives for
+every lane port, in ps against the early clock arrival at that lane's
+reference register (the register that the lane's own constraints count
+from):
 
-=========================================== ========= ==================
-Item                                        Value     Basis
-=========================================== ========= ==================
-Port register from its level's mean arrival 30 ps     sign-off limit
-Spine's mean arrival from the lanes' mean   20 ps     estimate
-Hold budget at a lane data port             -50 ps    sum of the above
-Hold uncertainty, beyond the budget         10 ps     specification
-=========================================== ========= ==================
+- input: the earliest data arrival at the spine's cell that drives the
+  port, which is the extreme of the launching registers: the earliest clock
+  arrival of any of them, its clock to output and its path to the pin;
+- output: the earliest arrival at the lane's driver that the spine's hold
+  checks allow, with their 10 ps of hold uncertainty inside.
+
+The constraints take the worst port of each group over all lanes at FF,
+where hold binds, less a margin of 10 ps; for an output, the 10 ps of
+uncertainty that the lane's own check adds again is taken off too. The
+release 1.0 layout (closure make signoff of commit 8df34be) gave the
+figures below (``reports/lane_min_budget.rpt``).
+
+=========== ====== ====================== ======= ======= =========== ========
+Group       Dir    Ports                  SS      FF      Budget      Release
+                                                                      1.0
+=========== ====== ====================== ======= ======= =========== ========
+issue       in     ``iss_*``, ``rst_n``   50.01   20.12   10 ps       -50 ps
+load        in     ``ld_valid``,          43.82   16.16   6 ps        -50 ps
+                   ``ld_data``,
+                   ``ld_present``
+st_credit   in     ``st_credit``          76.42   27.89   17 ps       -50 ps
+credit      out    ``ld_credit``          17.42   17.90   -18 ps      -50 ps
+store       out    ``st_*`` but           38.90   25.01   -26 ps      -50 ps
+                   ``st_credit``
+scoreboard  out    ``sb_*``               60.45   39.94   -40 ps      -50 ps
+=========== ====== ====================== ======= ======= =========== ========
+
+The same delays bind in shift mode, whose clock tree is the same. The SS
+figures are larger for the inputs, so the FF ones bind there too. For the
+outputs the SS figure of the scoreboard group (60.45 ps) lies above its FF
+one: at SS the lane's own check then asks for less than the spine needs.
+The lane's clock to output at SS (about twice its 31 ps at FF) covers the
+difference, and the flat timing at SS and the top's own timing at SS, which
+reads the lane's slow view, check it; neither repairs a path for it in the
+runs of section 3.3.
+
+Which level repairs which share: the lane repairs hold inside itself
+against these minimum delays. The spine's share is the minimum path from a
+launching register to the lane pin (inputs) or from the pin to a capturing
+register (outputs); the top's timing checks it against the hold arcs of
+the lane's timing views, which carry the lane's own repair, and the top
+repairs any shortfall on the spine side. Flat timing of both netlists
+checks the whole path. The margin of 10 ps covers the change of the
+arrivals from one layout to the next; where a new layout moves a spine
+launch earlier than that, the top's repair takes the difference.
+
+1.7 Hold margin of the flow
+---------------------------
+
+The flow repairs hold with ``HOLD_SLACK_MARGIN`` after the clock tree and
+again at global route, and the post-route ECO stage repairs what is left
+on the routed, extracted database, to 0 ps. ``make own-hold-drift``
+(``scripts/hold_drift.py``) times the hold slack of every endpoint of a
+level after the tree (placement parasitics), at global route and routed
+(sign-off's extracted parasitics), and reports how much it drops. On the
+release 1.0 databases, for the endpoints within 30 ps of hold, at FF, in
+ps (``reports/hold_drift.rpt``):
+
+=========== ========= ================= ================= =================
+Level       Endpoints Tree to routed,   Global route to   Release 1.0
+                      99% / 99.9%       routed, 99.9%     routed misses
+=========== ========= ================= ================= =================
+vpu_lane    4,256     4.1 / 9.5         8.2               0
+agogo_vpu   3,985     10.3 / 17.8       13.8              0
+=========== ========= ================= ================= =================
+
+The ECO stage repairs hold on the routed database, so the margin needs to
+cover only most of the drop: each level's margin is the 99th-percentile
+drop from the tree to the routed database, rounded up, but not below a
+margin whose routed database had no miss, since a change by the ECO stage
+costs a detailed route of its level. That gives 11 ps for the top (10.3 ps)
+and keeps 8 ps for the lane (4.1 ps, below the 8 ps that left no miss in
+release 1.0). The 99.9th percentiles (9.5 and 17.8 ps) would have doubled
+the top's hold cells after the tree (2,580 against 1,267 at 8 ps, 7.73%
+against 3.95% of its cell area, in a trial of the tree stage).
 
 2 Load and store path to the farthest lane
 ==========================================

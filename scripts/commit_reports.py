@@ -19,6 +19,8 @@ REPORTS = [
     ("cells.rpt", "cells.rpt", "scripts/cell_mix.py"),
     ("partitions.rpt", "partitions.rpt", "scripts/partition_report.py"),
     ("ir_split.rpt", "ir_split.rpt", "scripts/ir_split.py"),
+    ("min_budget/lane_min_budget.rpt", "lane_min_budget.rpt", "scripts/lane_min_budget.py"),
+    ("hold_drift/hold_drift.rpt", "hold_drift.rpt", "scripts/hold_drift.py"),
 ]
 
 
@@ -27,14 +29,24 @@ def main():
     parser.add_argument("--own", required=True, help="the own checks' folder of the run (build/own)")
     parser.add_argument("--run", required=True, help="the run, as the reports name it")
     parser.add_argument("--out", required=True, help="the folder of the committed copies")
+    parser.add_argument("--only", nargs="+", help="committed names to copy, of those listed; default all")
+    parser.add_argument("--suffix", default="", help="added to each committed name before .rpt")
     arguments = parser.parse_args()
     own, out = Path(arguments.own), Path(arguments.out)
-    missing = [source for source, _, _ in REPORTS if not (own / source).is_file()]
+    reports = REPORTS
+    if arguments.only:
+        unknown = sorted(set(arguments.only) - {name for _, name, _ in REPORTS})
+        if unknown:
+            print("commit reports: FAIL: no report named " + ", ".join(unknown), file=sys.stderr)
+            return 1
+        reports = [report for report in REPORTS if report[1] in arguments.only]
+    missing = [source for source, _, _ in reports if not (own / source).is_file()]
     if missing:
         print("commit reports: FAIL: missing " + ", ".join(str(own / source) for source in missing), file=sys.stderr)
         return 1
     out.mkdir(parents=True, exist_ok=True)
-    for source, name, generator in REPORTS:
+    for source, name, generator in reports:
+        name = name.replace(".rpt", f"{arguments.suffix}.rpt")
         header = [f"# Generated file: written by {generator} in the run below and copied by",
                   "# scripts/commit_reports.py. Edit neither; run them again.",
                   f"# Run: {arguments.run}",

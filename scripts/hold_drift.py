@@ -322,18 +322,22 @@ def level_figures(level, inputs, sessions, near):
     return figures
 
 
-def suggested(figures):
-    """The rounded-up 99.9th-percentile drop from global route to the routed database at FF, over the
-    endpoints within the near-critical slack at global route, and the drop and count.
+def suggested(figures, flow_margin):
+    """The suggested margin of a level, the 99th-percentile drop that it starts from, and its count.
 
-    The flow repairs hold with its margin after the tree and again at global route, so the last repair
-    on estimated parasitics is at global route, and what the margin has to cover is the drop from there.
+    The 99th-percentile drop from the clock tree to the routed database at FF, over the near-critical
+    endpoints, rounded up; the post-route ECO stage repairs the rest. It is not set below the flow's
+    margin of the measured databases when their routed database has no hold miss at either corner, since
+    a lower margin is not shown to leave the ECO stage nothing to route again.
     """
     row = figures.get("fast")
-    if row is None or not row.get("grt_routed"):
-        raise CheckError("no drop from global route to the routed database at the fast corner")
-    value = row["grt_routed"][99.9]
-    return max(0, math.ceil(value - 1e-9)), value, row["grt_routed"]["count"]
+    if row is None or not row.get("critical"):
+        raise CheckError("no near-critical endpoint at the fast corner")
+    value = row["critical"][99.0]
+    margin = max(0, math.ceil(value - 1e-9))
+    if all(corner["below_zero"] == 0 for corner in figures.values()):
+        margin = max(margin, math.ceil(flow_margin - 1e-9))
+    return margin, value, row["critical"]["count"]
 
 
 # ----------------------------------------------------------------------------
@@ -435,19 +439,20 @@ def report(arguments, inputs, sessions, figures, near):
                                                          f", {ps(adjusted)} ps less its hold cells"))
             lines.append("")
 
-        margin, value, count = suggested(figures[level])
-        lines += [f"  Suggested margin for {design}: {margin} ps (99.9th-percentile drop {ps(value)} ps from global "
-                  f"route to routed, over {count} near-critical endpoints at FF)", ""]
+        margin, value, count = suggested(figures[level], inputs[level]["margin"])
+        lines += [f"  Suggested margin for {design}: {margin} ps (99th-percentile drop {ps(value)} ps from the tree "
+                  f"to routed, over {count} near-critical endpoints at FF)", ""]
 
-    overall = {level: suggested(figures[level])[0] for level in inputs}
+    overall = {level: suggested(figures[level], inputs[level]["margin"])[0] for level in inputs}
     lines += [
         f"{section} Suggested hold margin",
         "",
-        "Rule: the flow repairs hold with HOLD_SLACK_MARGIN after the clock tree and again at global route,",
-        "its last repair on estimated parasitics, and the post-route ECO stage repairs what is left on the",
-        "routed database. The margin of each level is therefore the 99.9th-percentile drop (nearest rank)",
-        f"from global route to the routed database at FF, over the endpoints with less than {near:g} ps of",
-        "hold slack at global route, rounded up to a whole ps. The drop from the clock tree is listed above.",
+        "Rule: the post-route ECO stage repairs hold on the routed database, so the margin of each level is",
+        "the 99th-percentile drop (nearest rank) from the clock tree to the routed database at FF, over the",
+        f"endpoints with less than {near:g} ps of hold slack after the tree, rounded up to a whole ps. It is",
+        "not set below the flow's margin of the measured databases where their routed database has no hold",
+        "miss at either corner: a lower margin is not shown to leave the ECO stage, whose change costs a",
+        "detailed route of the level, nothing to repair.",
         "",
         "  Suggested HOLD_SLACK_MARGIN: "
         + ", ".join(f"{inputs[level]['design']} {overall[level]} ps (flow {inputs[level]['margin']:g} ps)"
