@@ -81,7 +81,8 @@ def digest(path):
 def level_inputs(arguments, level):
     """Databases and SPEF files of a level, checked before any session starts."""
     design = LEVELS[level]
-    inputs = {"design": design, "margin": flow_margin(level), "stages": {}}
+    margin = getattr(arguments, f"{level}_margin")
+    inputs = {"design": design, "margin": flow_margin(level) if margin is None else margin, "stages": {}}
     sdc = Path(getattr(arguments, f"{level}_sdc"))
     if not sdc.is_file():
         raise CheckError(f"no constraints {sdc}")
@@ -531,6 +532,8 @@ def main():
         parser.add_argument(f"--{level}-cts", help=f"{design} after the clock tree (4_cts.odb)")
         parser.add_argument(f"--{level}-grt", help=f"{design} after global route (5_1_grt.odb)")
         parser.add_argument(f"--{level}-routed", help=f"{design} routed (6_final.odb)")
+        parser.add_argument(f"--{level}-margin", type=float,
+                            help=f"HOLD_SLACK_MARGIN that built {design}'s databases, ps (default: the flow's now)")
         parser.add_argument(f"--{level}-parasitics", help=f"folder of {design}'s extracted SS.spef and FF.spef")
         parser.add_argument(f"--{level}-sdc", default=str(ROOT / "constraints" / f"{design}.sdc"),
                             help=f"{design}'s constraints, those that its databases were built with")

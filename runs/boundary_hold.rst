@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. boundary_hold.rst : runs toward boundary hold from the clock structure
+.. ===========================================================================
+
+=========================================================
+Run record: boundary hold from the clock structure
+=========================================================
+
+Release 1.0 (run records "closure of the top's IR, clock and slew" and
+"release 1.0") closed hold at the lane boundary and at the load/store pins
+with hold cells that sit on the load/store interface's setup paths. This
+record holds the runs that trace that to its causes and change the
+structure: the load edge register's clock gate, the clock of the registers
+that capture the load/store inputs, one reference for the cluster's ports,
+the lanes' minimum port delays and the flow's hold margin. Every run was
+made on this machine (15 cores) in a working build folder
+(``/var/cache/agogo-r11``), with the thread count given. Failed and
+superseded trials are listed with the others.
+
+1 Causes and changes
+====================
+
+================================== ======================================= ==========================
+Cause                              Change                                  Run that shows it
+================================== ======================================= ==========================
+The worst ``lsu_ld_*`` path ended  The beat registers' clock gate takes    Section 2, rows
+at the load edge clock gate's      the ``lsu_ld_ready`` flop as its        "release 1.0" and
+enable: the gate's clock arrives   enable (``vpu_load_path``); the beat    "ready enable"
+ahead of its registers by its own  registers load in every ready cycle,
+tree, and its hold cells sat on    and the valid flop records the
+the shared ``lsu_ld_valid`` net    transfer
+The top and flat timing counted    Flat timing takes the register nearest  Section 5
+the cluster's ports from           the mean of the spine's registers, as
+different registers (the lanes'    the top's flow and sign-off do
+registers joined the flat mean)    (``scripts/flat_design.tcl``)
+A port path gets no clock          The capture registers of ``lsu_ld_*``   Section 2, rows "lead"
+reconvergence credit against the   and ``lsu_st_ready`` are balanced 45
+reference register, so at FF the   ps before the others at SS
+capture registers met a reference  (``flow/agogo_vpu/post_cts.tcl``)
+about 29 ps earlier and needed
+up to 170 ps of hold cells
+The lane's -50 ps minimum delay    Minimum delays per port group from      Section 3
+was made of clock terms only and   flat timing at FF less 10 ps
+credited the spine with no clock   (``scripts/lane_min_budget.py``)
+to output
+HOLD_SLACK_MARGIN 8 ps was not     Measured drop from the tree to routed;  Section 4
+measured                           8 ps (lane) and 11 ps (top)
+================================== ======================================= ==========================
+
+2 Trials of the top's tree stage
+================================
+
+Each trial ran the top's clock tree stage (``make top-cts``, 6 threads)
+from the same placed database of the new RTL, with the release 1.0 lane
+views, and was read by ``flow/common/lsu_report.tcl`` (``make
+top-lsu-report``, 2 threads): the worst setup path at SS to each endpoint
+from the ``lsu_ld_*`` inputs and from ``lsu_st_ready``, with placement
+parasitics and the flow's port reference. The release 1.0 row is the same
+report on the closure run's tree database. "Under 150" counts the paths
+that pass hold cells and have less than 150 ps of setup slack. Figures are
+placement estimates; section 5 gives routed ones.
+
+======================= ====== ========= ====== ===== ============ ======= =========
+Trial                   Hold   ``lsu_ld_*`` inputs                         ``lsu_st_
+                        margin                                             ready``
+----------------------- ------ --------------------------------------------- ---------
+\                       ps     Paths     Under  Worst Hold cells   Hold    Worst
+                               with hold 150    ps    on worst     buffers ps
+                                                      path, ps     (top)
+======================= ====== ========= ====== ===== ============ ======= =========
+Release 1.0 (8df34be)   8      200 / 200 109    6.6   29.4 (gate   1,428   12.4 (1
+                                                      enable)              path with
+                                                                           75.5 ps)
+Ready enable, no lead   8      198 / 199 160    121.2 172.6        1,518   5.7 (1 path
+                                                                           with 51.9)
+Lead 35 ps              8      198 / 199 34     126.9 129.9        1,326   4.6
+Lead 50 ps              8      198 / 199 39     129.8 100.8        1,277   7.1
+Lead 45 ps              8      198 / 199 38     129.2 100.4        1,267   6.7
+Lead 45 ps              14     198 / 199 53     129.2 120.0        2,580   6.7
+======================= ====== ========= ====== ===== ============ ======= =========
+
+- The ready enable takes the gate enable off the port: the worst
+  ``lsu_ld_*`` path moves from the gate (6.6 ps) to the beat registers
+  (121.2 ps), but they then carry up to six hold cells (172.6 ps at SS).
+- A lead of 35 ps left four cells on the worst paths, 45 and 50 ps three.
+  The earliest register of the 50 ps trial lay 61.7 ps before the mean at
+  SS, against sign-off's 62.5 ps limit for port registers, so 45 ps was
+  kept. The gate of 82 beat registers reaches no more than about 33 ps of
+  lead: it is fed from the column tap with no delay buffer, and its own
+  tree sets its arrival.
+- Two trials were superseded. The first lead trial let the capture
+  registers set the balance target and moved every other register 17 ps
+  later; a lead group no longer sets the target. The first reports of
+  these trials read the constraints before estimating parasitics, so that
+  they took another reference register than the flow; the table above is
+  from the corrected script.
+- One run of the top's tree stage (``make top-cts``) started a build of the
+  lane in the same folder as the lane's own run, because the lane's views
+  had been removed for that run; the two tree stages of the lane wrote the
+  same database (294 hold buffers each), the top's attempt stopped, and
+  the top's trials then named the release 1.0 views explicitly.
+
+3 Lane minimum delays
+=====================
+
+``scripts/lane_min_budget.py`` on the closure run's sign-off folders (func
+mode, one sta session a corner, 2 threads, about 335 s each) gave the
+figures and budgets of the budgets document, section 1.6
+(``doc/reports/lane_min_budget_release_1_0.rpt``). The constraints of the
+lane take them; ``signoff run signoff/vpu_lane.toml --early`` on the lane's
+global placement passed ``sdc``, ``constrained`` and ``exceptions`` with
+them (20, 19 and 3 items).
+
+The lane's tree stage with the new minimum delays (``make lane-final
+lane-views``, 8 threads, from the closure run's placed lane) inserted 294
+hold buffers, against 977 in the closure run, and global route 30 against
+32.
+
+The script fails on constraints without the groups' minimum delays and on
+a sign-off folder without parasitics (seen).
+
+4 Hold margin of the flow
+=========================
+
+``make own-hold-drift`` (``scripts/hold_drift.py``, 4 threads, 7 min 54 s)
+on the closure run's databases, with the constraints that built them,
+gave the figures of the budgets document, section 1.7
+(``doc/reports/hold_drift_release_1_0.rpt``). It fails on a missing or
+estimated SPEF, a SPEF with a line cut in half and an unparsed table line
+(seen). The margin of each level is the 99th-percentile drop from the tree
+to routed at FF, rounded up, not below a margin whose routed database had
+no miss: 8 ps for the lane (4.1 ps measured) and 11 ps for the top (10.3
+ps). The lane's run of section 5 was already in its tree stage with 8 ps.
