@@ -131,3 +131,35 @@ estimated SPEF, a SPEF with a line cut in half and an unparsed table line
 to routed at FF, rounded up, not below a margin whose routed database had
 no miss: 8 ps for the lane (4.1 ps measured) and 11 ps for the top (10.3
 ps). The lane's run of section 5 was already in its tree stage with 8 ps.
+
+5 One reference for the cluster's ports
+=======================================
+
+The top's flow and sign-off count the cluster's port budgets from the
+register nearest the mean arrival of the spine's registers, since the
+lanes are timing views there. Flat timing counted from the register
+nearest the mean of every register, the lanes' included, about 19 ps later
+at SS. Flat timing now finds the spine's register before it reads the
+constraints (``scripts/flat_design.tcl``). ``make own-flat-timing
+own-path-excerpts own-clock-report`` (4 jobs) on the closure run's sign-off
+folders, with the release 1.0 databases unchanged, gave:
+
+=================================== ================= ================= =================
+Figure (func)                       Flat, lane        Flat, spine       Top's sign-off
+                                    reference         reference         (release 1.0)
+                                    (release 1.0)     (this record)
+=================================== ================= ================= =================
+Setup, SS, worst                    17.83 ps          35.00 ps          35.0 ps
+``lsu_ld_*`` inputs, setup SS       21.54 ps          38.72 ps          40.5 ps
+``lsu_st_ready``, setup SS          17.83 ps          35.00 ps          36.8 ps
+Load/store port hold, FF            22.64 ps          9.91 ps           --
+Hold, FF, worst                     3.49 ps           3.49 ps           3.5 ps
+=================================== ================= ================= =================
+
+The register taken at SS is the one that the top's sign-off took
+(``u_load_path.g_pair[0].g_lane[0].data[31]``); at FF the flat session took
+``u_scoreboard.g_slot[0].counts[34]`` and the sign-off
+``u_op_port.g_entry[0].entry_word[35]``, both nearest the same mean. The
+two timings of the same paths now differ by 1.8 ps or less. The port hold
+at FF falls by 12.7 ps, since the data are now seen as early as the top's
+repair saw them.
