@@ -84,8 +84,11 @@ Lead 45 ps              14     198 / 199 53     129.2 120.0        2,580   6.7
   (121.2 ps), but they then carry up to six hold cells (172.6 ps at SS).
 - A lead of 35 ps left four cells on the worst paths, 45 and 50 ps three.
   The earliest register of the 50 ps trial lay 61.7 ps before the mean at
-  SS, against sign-off's 62.5 ps limit for port registers, so 45 ps was
-  kept. The gate of 82 beat registers reaches no more than about 33 ps of
+  SS, against sign-off's 62.5 ps limit for port registers. With 45 ps
+  and the margin of 11 ps, the tree stage of the evidence run (section 6,
+  with the new lane's views) put its earliest register 61.9 ps before the
+  mean (425.0 against 486.9 ps), so that run was stopped in global route
+  and the lead set to 40 ps. The gate of 82 beat registers reaches no more than about 33 ps of
   lead: it is fed from the column tap with no delay buffer, and its own
   tree sets its arrival.
 - Two trials were superseded. The first lead trial let the capture

@@ -307,7 +307,7 @@ proc remove_unloaded {net} {
 # root of their own on their column's tap; a clock gate whose registers
 # all capture such an input takes the lead as it is. The enables of clock
 # gates are not captures: their gate's clock comes from the gate's tree.
-set capture_lead  45.0
+set capture_lead  40.0
 set capture_ports {lsu_ld_valid lsu_ld_data* lsu_ld_mask* lsu_st_ready}
 
 # registers whose data inputs the ports reach through logic, at most six
