@@ -34,7 +34,7 @@ the cluster's ports from           the mean of the spine's registers, as
 different registers (the lanes'    the top's flow and sign-off do
 registers joined the flat mean)    (``scripts/flat_design.tcl``)
 A port path gets no clock          The capture registers of ``lsu_ld_*``   Section 2, rows "lead"
-reconvergence credit against the   and ``lsu_st_ready`` are balanced 45
+reconvergence credit against the   and ``lsu_st_ready`` are balanced 40
 reference register, so at FF the   ps before the others at SS
 capture registers met a reference  (``flow/agogo_vpu/post_cts.tcl``)
 about 29 ps earlier and needed
