@@ -181,7 +181,7 @@ The constraints take the worst port of each group over all lanes at FF,
 where hold binds, less a margin of 10 ps; for an output, the 10 ps of
 uncertainty that the lane's own check adds again is taken off too. The
 release 1.0 layout (closure make signoff of commit 8df34be) gave the
-figures below (``reports/lane_min_budget.rpt``).
+figures below (``doc/reports/lane_min_budget_release_1_0.rpt``).
 
 =========== ====== ====================== ======= ======= =========== ========
 Group       Dir    Ports                  SS      FF      Budget      Release
@@ -202,10 +202,9 @@ The same delays bind in shift mode, whose clock tree is the same. The SS
 figures are larger for the inputs, so the FF ones bind there too. For the
 outputs the SS figure of the scoreboard group (60.45 ps) lies above its FF
 one: at SS the lane's own check then asks for less than the spine needs.
-The lane's clock to output at SS (about twice its 31 ps at FF) covers the
-difference, and the flat timing at SS and the top's own timing at SS, which
-reads the lane's slow view, check it; neither repairs a path for it in the
-runs of section 3.3.
+The lane's clock to output at SS (about twice its 31 ps at FF) is meant to
+cover the difference; the flat timing at SS and the top's own timing at SS,
+which reads the lane's slow view, check it (section 3.3).
 
 Which level repairs which share: the lane repairs hold inside itself
 against these minimum delays. The spine's share is the minimum path from a
@@ -227,7 +226,7 @@ on the routed, extracted database, to 0 ps. ``make own-hold-drift``
 level after the tree (placement parasitics), at global route and routed
 (sign-off's extracted parasitics), and reports how much it drops. On the
 release 1.0 databases, for the endpoints within 30 ps of hold, at FF, in
-ps (``reports/hold_drift.rpt``):
+ps (``doc/reports/hold_drift_release_1_0.rpt``):
 
 =========== ========= ================= ================= =================
 Level       Endpoints Tree to routed,   Global route to   Release 1.0
@@ -434,6 +433,128 @@ Ports                               Budget           Setup SS  Hold SS   Hold FF
 ``ring_out_*`` (out)                50% of the ring  4,696.37  151.75    77.18
                                     period
 =================================== ================ ========= ========= =========
+
+3.3 Hold closure from the clock structure
+-----------------------------------------
+
+Release 1.0 closed hold at the lane boundary and at the load/store pins
+with hold cells on the interface's setup paths (section 3.1). The changes
+that close it from the structure are those of the run record "boundary
+hold from the clock structure" (``runs/boundary_hold.rst``): the load edge
+gate enabled by the ready flop, the capture registers of the load/store
+inputs clocked 40 ps early at SS, one reference for the cluster's ports,
+the lanes' minimum delays of section 1.6 and the hold margins of section
+1.7. The figures after them come from the run of both levels in section 6
+of that record (commit efe0f19, a working build, not a ``make
+signoff`` from a fresh clone); those before, from the closure make signoff
+of commit 8df34be, with flat timing from the spine's reference (run record
+section 5). A hold measure is a hold cell on the path; the capture
+registers' lead is one too, on every ``lsu_ld_*`` and ``lsu_st_ready``
+register path.
+
+Load/store interface by part, func mode at SS, flat timing (``make
+own-path-excerpts``; the worst setup path to each endpoint through the
+part, up to 400; the top's own timing is ``make own-budgets``, steps 1 and
+6 of section 2, with the lane's timing views). "With hold" counts the paths that pass a hold cell,
+"Under 150" those of them with less than 150 ps of setup slack:
+
+====================== ============ ============ ================== ================== ============
+Part                   With hold,   Under 150,   Worst with hold:   Worst setup, flat  Worst setup,
+                       release 1.0  release 1.0  slack / its cells  (release 1.0,      top's own
+                       / after      / after      before / after     spine reference /  timing
+                                                                    after)             before / after
+====================== ============ ============ ================== ================== ============
+``lsu_ld_*`` pins      200 / 198    137 / 20     38.72 / 28.15,     38.72 / 119.12     40.5 / 142.7
+                                                 141.91 / 116.29
+Lanes' ``ld_*`` pins   210 / 204    0 / 0        388.63 / 306.67,   388.63 / 500.57    --
+                                                 500.57 / 211.99
+Lanes' ``st_*`` pins   93 / 0       0 / 0        631.04 / 61.47,    631.04 / 673.64    --
+                                                 none
+``lsu_st_*`` pins      1 / 0        1 / 0        142.47 / 70.56,    35.00 / 47.07      36.8 / 47.9
+                                                 none
+====================== ============ ============ ================== ================== ============
+
+The ``lsu_ld_*`` part's worst path after the change is the ``lsu_ld_ready``
+output (119.12 ps); its worst input path has 141.91 ps. Both meet the
+release 1.0 figure plus the hold-cell delay that it carried (21.54 + 28.15
+= 49.7 ps), and the ``lsu_st_*`` part its 17.83 ps (47.07 ps, the
+``lsu_st_ready`` path to the store output clock gate, which carries no
+hold cell). Hold measures remain on the load side: 198 of the 200
+``lsu_ld_*`` paths pass two to four hold cells, and 20 of them keep less
+than 150 ps of setup slack (worst 141.91 ps with 116.29 ps of cells), so
+the aim that no hold measure sits on a path under 150 ps is **not met**
+there. The capture registers' 40 ps lead is a hold measure too and sits on
+every ``lsu_ld_*`` and ``lsu_st_ready`` register path; the setup slack of
+the ``lsu_st_ready`` register paths was not listed separately. What limits
+it: a port path gets no clock reconvergence credit against the reference
+register, which costs about 29 ps at FF at the same mean arrival, and the
+lead that would cover it (about 70 ps at SS) passes sign-off's 62.5 ps
+limit for port registers against the mean. Three trials of the lead (35,
+45 and 50 ps, run record section 2) and the margin from measurement left
+two to four cells on these paths.
+
+Hold cells in the whole input cone of each lane port group, walked from
+the ports to the first flops (``make lane-cone-report``; the path reports
+are cut at 3,000 paths and do not show them all):
+
+=========== ====== ====== ============ ===========
+Group       Ports  Flops  Release 1.0  After
+=========== ====== ====== ============ ===========
+issue       95     877    470          6
+load        34     34     270          100
+st_credit   1      1      4            0
+=========== ====== ====== ============ ===========
+
+The issue inputs meet hold at FF with the six cells that remain; the load
+distribution keeps about three cells a flop where the release 1.0 lane had
+eight, since 30 of its 210 paths miss hold at FF without any (section
+3.1).
+
+Hold-buffer and SLVT shares of each level (``make own-cells``, hold
+buffers as a share of standard-cell area, SLVT as a share of cells; limits
+10% and 25%):
+
+=========== ======================= ======================= ==================
+Level       Hold buffers, release   Hold buffers, after     SLVT, release 1.0
+            1.0                                             / after
+=========== ======================= ======================= ==================
+vpu_lane    1,009, 1.79%            324, 0.58%              8.33% / 8.50%
+agogo_vpu   1,534, 4.64%            1,497, 4.60%            4.78% / 7.01%
+=========== ======================= ======================= ==================
+
+The lane's hold buffers fall by two thirds with its minimum delays. The
+top keeps about as many, with its margin raised from 8 to 11 ps (section
+1.7). The top's SLVT share rose from 4.78% to 7.01%, inside the 25% limit;
+the rise was not traced to its cause.
+
+Every cross-boundary class after the change, flat timing, func mode, ps
+(release 1.0 in brackets, section 3):
+
+=================== =================== ================ ================ ================
+From                To                  Setup SS         Hold SS          Hold FF
+=================== =================== ================ ================ ================
+Spine flops         Lane flops          308.46 (260.24)  117.65 (195.32)  40.75 (79.52)
+Lane flops          Spine flops         673.64 (646.59)  42.79 (58.11)    13.41 (21.81)
+Lane flops          SRAMs               178.70 (187.56)  58.71 (60.19)    9.08 (10.25)
+SRAMs               Lane flops          810.86 (810.62)  172.90 (171.96)  181.91 (179.88)
+=================== =================== ================ ================ ================
+
+Hold is met at SS and FF on every class and in the flat timing as a whole
+(worst 14.07 ps at SS and 1.46 ps at FF, setup 43.85 ps at SS). The
+latest clock sink is 472.1 ps at SS (limit 600 ps) and the skew 83.2 ps at
+SS and 53.7 ps at FF (limit 100 ps; 62.8 and 46.5 ps in release 1.0): the
+capture registers' lead widens the spread of the spine's registers. Hold at
+the lane boundary less its hold cells (section 3.1's estimate) stays above
+0 on every group at FF: issue 30.40 ps (33 paths with cells), load 4.99 ps
+(204), store 40.12 ps (none), scoreboard 0.82 ps (193). The issue paths
+that still pass a cell (at most 35.68 ps at FF) and the load paths (at
+most 81.32 ps at FF) carry more than flat timing needs, because each level
+repairs against its own budget with the flow's margin, and on this layout
+the spine's data reach the lane inputs later than the release 1.0 layout
+from which the minimum delays were derived (section 1.6:
+``doc/reports/lane_min_budget_boundary_run.rpt`` gives 31.72 ps for the issue
+group and 30.39 ps for the load group at FF, against the constraints' 10
+and 6 ps).
 
 4 Reports
 =========

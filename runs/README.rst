@@ -32,4 +32,6 @@ closure (lane)              8df34be      GDS, PASS      +0.022  0       +0.006  
 closure (top)               8df34be      GDS, PASS      +0.035  0       +0.003  --         0     2,412
 release 1.0 (lane)          8df34be      release, PASS  +0.022  0       +0.006  --         0     4,103
 release 1.0 (top)           8df34be      release, PASS  +0.035  0       +0.003  --         0     2,412
+boundary_hold (lane)        efe0f19      GDS, PASS      +0.046  0       +0.005  --         0     4,054
+boundary_hold (top)         efe0f19      GDS, FAIL      +0.047  0       +0.001  --         --    2,374
 =========================== ============ ============== ======= ======= ======= ========== ===== ===========

@@ -60,24 +60,26 @@ report on the closure run's tree database. "Under 150" counts the paths
 that pass hold cells and have less than 150 ps of setup slack. Figures are
 placement estimates; section 5 gives routed ones.
 
-======================= ====== ========= ====== ===== ============ ======= =========
-Trial                   Hold   ``lsu_ld_*`` inputs                         ``lsu_st_
-                        margin                                             ready``
------------------------ ------ --------------------------------------------- ---------
-\                       ps     Paths     Under  Worst Hold cells   Hold    Worst
-                               with hold 150    ps    on worst     buffers ps
-                                                      path, ps     (top)
-======================= ====== ========= ====== ===== ============ ======= =========
-Release 1.0 (8df34be)   8      200 / 200 109    6.6   29.4 (gate   1,428   12.4 (1
-                                                      enable)              path with
-                                                                           75.5 ps)
-Ready enable, no lead   8      198 / 199 160    121.2 172.6        1,518   5.7 (1 path
+Columns: the hold margin (ps); for the ``lsu_ld_*`` inputs, the paths
+with hold cells, those of them under 150 ps, the worst setup slack and the
+hold-cell delay on the worst path with cells (ps); the top's hold buffers
+after the tree; the worst ``lsu_st_ready`` setup slack (ps).
+
+======================= ====== ========= ===== ====== ============ ======= ===========
+Trial                   Margin With hold Under Worst  Hold cells   Hold    lsu_st_ready
+                                         150          on worst     buffers worst
+======================= ====== ========= ===== ====== ============ ======= ===========
+Release 1.0 (8df34be)   8      200 / 200 109   6.6    29.4 (gate   1,428   12.4 (1 path
+                                                      enable)              with 75.5)
+Ready enable, no lead   8      198 / 199 160   121.2  172.6        1,518   5.7 (1 path
                                                                            with 51.9)
-Lead 35 ps              8      198 / 199 34     126.9 129.9        1,326   4.6
-Lead 50 ps              8      198 / 199 39     129.8 100.8        1,277   7.1
-Lead 45 ps              8      198 / 199 38     129.2 100.4        1,267   6.7
-Lead 45 ps              14     198 / 199 53     129.2 120.0        2,580   6.7
-======================= ====== ========= ====== ===== ============ ======= =========
+Lead 35 ps              8      198 / 199 34    126.9  129.9        1,326   4.6
+Lead 50 ps              8      198 / 199 39    129.8  100.8        1,277   7.1
+Lead 45 ps              8      198 / 199 38    129.2  100.4        1,267   6.7
+Lead 45 ps              14     198 / 199 53    129.2  120.0        2,580   6.7
+Lead 40 ps, new lane    11     198 / 199 21    130.4  116.8        1,432   5.3
+views (section 6)
+======================= ====== ========= ===== ====== ============ ======= ===========
 
 - The ready enable takes the gate enable off the port: the worst
   ``lsu_ld_*`` path moves from the gate (6.6 ps) to the beat registers
@@ -166,3 +168,79 @@ The register taken at SS is the one that the top's sign-off took
 two timings of the same paths now differ by 1.8 ps or less. The port hold
 at FF falls by 12.7 ps, since the data are now seen as early as the top's
 repair saw them.
+
+6 Run of both levels
+====================
+
+Both levels were run through the flow in the working build, each from its
+placed database: the lane from the closure run's placed lane (the lane's
+RTL and placement inputs are unchanged), the top from a placement of the
+new RTL. The flow inputs of both are those of commit efe0f19. This
+is not a ``make signoff`` from a fresh clone.
+
+- Lane: ``make lane-final lane-views FLOW_CORES=8``, 15:21 to 16:54, of
+  which detailed route about 70 min (12,427 router markers after the first pass,
+  0 after the fifth). Its tree stage's files were also written once by a
+  second start (section 2), after which ORFS took the tree database as new
+  and ran global route again; that second global route was stopped, the
+  stage files' dates were set in their order, and the final stage ran from
+  the routed database. The ECO stage found nothing to repair: setup 45.8 ps,
+  hold 6.2 ps, no slew or capacitance miss.
+- Lane sign-off: ``signoff run signoff/vpu_lane.toml -j 4`` on these
+  databases: ``SIGNOFF PASS vpu_lane: 29 passed`` (lock compared, DRC and
+  LVS included), setup +45.8 ps (func SS), hold +5.0 ps (FF), IR 0.499%,
+  clock-pin slew 24.4 ps, power 56.68 mW, cell area 4,053.5 um2, 28 min.
+- Top: ``make top-final top-views FLOW_CORES=8`` from the placed top, with
+  the new lane's views, from 17:02 (an earlier start with a 45 ps lead
+  was stopped in global route, section 2). The tree stage inserted 1,432
+  hold buffers, global route 65; detailed route took about 68 min (5,539
+  markers after the first pass, 0 after the fifth). The ECO stage read
+  setup 43.1 ps, hold 1.5 ps and two slew pins, added one buffer and
+  resized two cells, and began to route the whole top again. That route
+  was stopped for time after 8 min; the stage's output was set to the
+  routed database without the change and the final stage ran on it
+  (18:43). The two slew pins therefore stay in this run.
+- Top sign-off, partial: ``signoff run signoff/agogo_vpu.toml --only
+  lock,placement,grid,size,structure,design,equiv,macros,crossings,lvs,``
+  ``parasitics,electrical,slack,corners,routing,power,exceptions,``
+  ``constrained,clocks,sdc,ir,levels,goals -j 6`` (10 min): 20 passed;
+  ``electrical`` failed on the two slew pins (place2483/Y 0.3496 ns and
+  place2487/Y 0.3368 ns against 0.32 ns at SS); ``macros`` failed on 12
+  differences between the lane LEF that the top was placed with (release
+  1.0) and the new one (the implant layers' obstructions among them);
+  ``goals`` had no bench figure, since the bench was not in the run.
+  Setup +47.1 ps (func SS), hold +1.46 ps (FF) and +14.1 ps (SS), clock
+  slew 29.5 ps, port-register skew 48.9 ps, IR 1.347%, power 344.19 mW,
+  cell area 2,373.9 um2. DRC, the bench, coverage, mutants, the gate-level
+  runs and the RTL check were not run at the top; the top's bench,
+  coverage and mutants passed on the new RTL by themselves (``--only
+  design,bench,coverage`` and ``--only mutants``, the same five surviving
+  mutants as release 1.0), and the CI trial of commit 8a51f68 passed
+  (``.ci/run`` in a fresh clone with an empty HOME, 2,053 s).
+- Own checks on both levels (``make own-checks`` with 4 jobs, then
+  ``own-lane-min-budget``, ``own-hold-drift`` and ``own-budgets``; copies
+  in ``doc/reports/*_boundary_run.rpt``): flat timing PASS (setup +43.85
+  ps at SS, hold +1.46 ps at FF, no failing endpoint), clock report PASS
+  (latest sink 472.1 ps, skew 83.2 ps at SS and 53.7 ps at FF), cell mix
+  PASS (hold buffers lane 0.58%, top 4.60%; SLVT lane 8.50%, top 7.01%),
+  partitions and IR split PASS, budget slack with no negative figure. The
+  hold drift of this run confirms the margins (suggested 8 and 11 ps; no
+  routed endpoint below 0 at either level). The figures by part are in the
+  budgets document, section 3.3.
+- Not run here: scan shift and four-state simulation, the top's views,
+  the hand-off package, and the release runs.
+
+7 Open
+======
+
+- One ``make signoff`` from a fresh clone of the release 1.1 commit,
+  placed beside the lock, from an empty build folder, and ``signoff run
+  --release`` at both levels. In that run the top's ECO stage routes its
+  change, and the top is placed against the new lane's views, which
+  addresses the ``electrical`` and ``macros`` failures above.
+- 20 ``lsu_ld_*`` setup paths keep hold cells under 150 ps of setup slack
+  (budgets, section 3.3), after three trials of the capture lead and the
+  measured margin; the limit is the missing clock reconvergence credit on
+  port paths against sign-off's 62.5 ps limit for port registers.
+- The load distribution and the issue paths keep hold cells that flat
+  timing estimates they do not need (by 4.99 and 30.40 ps at FF).
