@@ -166,6 +166,8 @@ handoff: final
 
 # Budgets, reports and the manifest. make signoff runs this again after the
 # own checks, so that their reports of the same databases are handed over.
+# Paths in the copies are written relative to the repository and to the
+# build folder (build/), so that they read the same from any checkout.
 handoff-reports:
 	@if [ ! -d $(HANDOFF)/vpu_lane ] || [ ! -d $(HANDOFF)/agogo_vpu ]; then \
 	    echo "handoff-reports: FAIL: no views in $(HANDOFF); run make handoff"; exit 1; fi
@@ -181,7 +183,7 @@ handoff-reports:
 	        if [ ! "$$source" -nt "$$database" ]; then current=0; fi; \
 	    done; \
 	    if [ -f "$$source" ] && [ $$current = 1 ]; then \
-	        cp "$$source" "$(HANDOFF)/$$target"; \
+	        $(PYTHON) scripts/report_paths.py --build $(BUILD) "$$source" "$(HANDOFF)/$$target" || exit 1; \
 	    else \
 	        echo "handoff: $$source is absent or older than its databases, not copied"; \
 	    fi; \

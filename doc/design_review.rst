@@ -12,7 +12,8 @@ Agogo-VPU design review
 Rows DR-1 to DR-13 come from a review of the design specification against
 the requirements, in which concrete cases were worked by reading. No flow or
 simulation was run for it. Rows R2-1 to R2-6 are further cases found later by
-reading the specification. This document records the findings and what covers each, and it
+reading the specification. Rows R5-1 to R5-5 come from the run records and
+reports of release 1.0. This document records the findings and what covers each, and it
 describes no review meeting. Every fix below is part of the design
 specification or the interface specification.
 
@@ -201,6 +202,49 @@ The findings are listed below.
        granted by its seventh cycle in L2. ``test=review`` (load into ``v0``,
        chained store, FMA and ALU contending for bank 0, and parts 7 to 9).
        Bound property of the lane model.
+   * - R5-2
+     - Committed reports and the hand-off copies named the build machine's
+       folders by absolute path, so a report read differently from another
+       checkout.
+     - minor
+     - The hand-off copies and the committed copies write every path relative
+       to the repository or to the build folder (``build/``).
+     - The hand-off reports and MANIFEST of the release 1.1 ``make signoff``.
+       The committed reports were rewritten by the same script.
+   * - R5-3
+     - The worst ``lsu_ld_*`` and ``lsu_st_ready`` paths of release 1.0 ended
+       at clock-gate enables. The load edge gate's clock came about 125 ps
+       before its registers, and its hold cells sat on the shared
+       ``lsu_ld_valid`` net.
+     - serious
+     - The load edge gate is enabled by the ``lsu_ld_ready`` flop, so no input
+       port reaches a gate enable on the load side. The store output gate
+       keeps ``lsu_st_ready`` as enable. Its paths carry no hold cell once
+       the capture registers are clocked 40 ps early.
+     - Path excerpts of flat timing in the release 1.1 ``make signoff``. The
+       bench, coverage and mutants of both levels on the changed RTL.
+   * - R5-4
+     - The top's own timing and flat timing counted the cluster's ports from
+       different registers. Flat, the mean of the level's registers included
+       the lanes', so the same ``lsu_*`` paths moved by about 19 ps.
+     - serious
+     - Flat timing takes the spine register nearest the mean of the spine's
+       registers, as the top's flow and sign-off do.
+     - Flat timing and the top's sign-off of release 1.0, read again with the
+       one reference (setup 35.00 ps flat against 35.0 ps at the top), and
+       the release 1.1 ``make signoff``.
+   * - R5-5
+     - The lane's hold budget of -50 ps was made of clock terms only. It gave
+       the spine's launch no clock-to-output, so the lane carried hold cells
+       that flat timing does not need.
+     - moderate
+     - Each lane port group's minimum delay comes from flat timing at FF
+       (the extremes of the launching registers' arrivals, their minimum
+       clock-to-output and wire) less 10 ps. The top checks the spine's share
+       through the lane views' hold arcs.
+     - ``make own-lane-min-budget`` in the release 1.1 ``make signoff``, which
+       fails when the lane's constraints lack the groups' minimum delays, and
+       the issue-cone count of hold cells in the run record of boundary hold.
 
 2 Margins
 =========

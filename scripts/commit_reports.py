@@ -10,6 +10,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from report_paths import relative
+
 # (source under the own folder, committed name, generator)
 REPORTS = [
     ("flat/flat_timing.rpt", "flat_timing.rpt", "scripts/flat_timing.py"),
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("--out", required=True, help="the folder of the committed copies")
     parser.add_argument("--only", nargs="+", help="committed names to copy, of those listed; default all")
     parser.add_argument("--suffix", default="", help="added to each committed name before .rpt")
+    parser.add_argument("--build", help="the run's build folder, written as build/; default the own folder's parent")
     arguments = parser.parse_args()
     own, out = Path(arguments.own), Path(arguments.out)
     reports = REPORTS
@@ -44,6 +47,7 @@ def main():
     if missing:
         print("commit reports: FAIL: missing " + ", ".join(str(own / source) for source in missing), file=sys.stderr)
         return 1
+    build = arguments.build or str(own.parent)
     out.mkdir(parents=True, exist_ok=True)
     for source, name, generator in reports:
         name = name.replace(".rpt", f"{arguments.suffix}.rpt")
@@ -51,7 +55,8 @@ def main():
                   "# scripts/commit_reports.py. Edit neither; run them again.",
                   f"# Run: {arguments.run}",
                   ""]
-        (out / name).write_text("\n".join(header) + (own / source).read_text())
+        text = relative((own / source).read_text(), ".", build, [(str(own), "build/own")])
+        (out / name).write_text("\n".join(header) + text)
         print(f"commit reports: {out / name}")
     return 0
 
