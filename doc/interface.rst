@@ -296,18 +296,45 @@ cycle. Operations use distinct banks when their registers differ modulo 8.
 An FMA or ALU operation with ``vl = 32 x LANES`` issued back to back with
 another of the same unit leaves no idle cycle between the two in any lane.
 
-An operation accepted while no other operation is in flight completes at
-most ``A + 24`` cycles after it was accepted, where ``A`` is the largest
-number of active elements in one lane. This holds for FMA and ALU
-operations whose sources lie in distinct banks, and for a load whose beats
-are all offered at once. When ``k`` of an FMA or ALU operation's sources
-share one bank (``k`` is 2 or 3), they take turns at its read port, and the
-operation completes at most ``k x A + 24`` cycles after it was accepted. A
-``vadd.vv`` of two sources in one bank with ``A = 32`` takes 60 cycles. A store
-sends one beat per cycle, so while ``lsu_st_ready`` stays high it completes
-within ``max(A, B) + 24`` cycles, where ``B`` is the number of beats that it
-sends. A masked operation therefore takes time for its active elements
-only, not for ``vl``.
+The finish times of an operation accepted while no other operation is in
+flight are listed below, in cycles from its acceptance to its completion.
+``A`` is the largest number of active elements in one lane, and ``B`` is the
+number of beats that the operation moves (a store with no active element
+moves one). The figures are exact for FMA and ALU operations whose sources
+lie in distinct banks, for a load whose beats are all offered at once, and
+for a store while ``lsu_st_ready`` stays high.
+
+======================== ======= =========================== ==================
+Operation                vl = 0  vl > 0, no active element   A > 0
+======================== ======= =========================== ==================
+FMA                      7       9                           A + 16
+ALU, integer and logical 7       9                           A + 12
+ALU, compare and mask    7       9                           A + 13
+Load                     7       B + 8                       B + 8
+Store                    14      14                          max(A, B) + 13
+======================== ======= =========================== ==================
+
+A lane with no active element finishes ahead of the busiest lane, so it
+adds no time. A masked operation therefore takes time for its active
+elements only, not for ``vl``.
+
+Each bank has one read port. The sources that wait for it take turns in the
+order FMA ``vs1``, ``vs2``, ``vs3``, ALU ``vs1``, ``vs2``, store ``vs3``, and
+after each read the turn passes to the next source in that order. A source
+that holds the turn while a write to its word blocks it keeps the turn. When
+``k`` of an FMA or ALU operation's sources share one bank (``k`` is 2 or 3),
+the operation completes no earlier than the figure above and at most
+``k x A + 24`` cycles after it was accepted. With no active element it still
+completes in 9 cycles. A ``vadd.vv`` of two sources in one bank with
+``A = 32`` takes 60 cycles.
+
+An FMA and an ALU operation accepted in consecutive cycles, while no other
+operation is in flight, share a bank when ``n`` of their sources lie in it
+(``n`` is 2 to 5). The second of the two then completes at most
+``ceil(n x A / 2) + 20`` cycles after the first was accepted, where ``A`` is
+the largest number of active elements in one lane of either operation.
+Which of the two is accepted first, and where the bank's turn stands, do
+not change this bound.
 
 4 Load link
 ===========

@@ -166,6 +166,8 @@ module agogo_vpu_tb;
     bit          bound_armed = 1'b0;
     bit          bound_active = 1'b0;
     int          bound_limit = 0;
+    int          bound_floor = 0;
+    int          bound_ordinal = 0;
     longint      bound_op_number = 0;
     longint      bound_accept_cycle = 0;
     longint      bound_least_margin = 0;
@@ -382,7 +384,7 @@ module agogo_vpu_tb;
             if (bound_armed) begin
                 bound_armed = 1'b0;
                 bound_active = 1'b1;
-                bound_op_number = ops_accepted;
+                bound_op_number = ops_accepted + longint'(bound_ordinal);
                 bound_accept_cycle = cycle;
             end
         end
@@ -452,6 +454,9 @@ module agogo_vpu_tb;
                 if (cycle - bound_accept_cycle > longint'(bound_limit))
                     fail($sformatf("operation %024h completed %0d cycles after acceptance, bound %0d",
                                    op_word, cycle - bound_accept_cycle, bound_limit));
+                if (cycle - bound_accept_cycle < longint'(bound_floor))
+                    fail($sformatf("operation %024h completed %0d cycles after acceptance, earlier than %0d",
+                                   op_word, cycle - bound_accept_cycle, bound_floor));
             end
 
             if (measure_active) begin
@@ -781,10 +786,14 @@ module agogo_vpu_tb;
                     store_low_pct = int'(payload[23:16]);
                     store_mode = int'(payload[31:24]);
                 end
+                // the operation that follows, or the given one after it, completes between
+                // the two limits, counted from the acceptance of the one that follows
                 KIND_BOUND: begin
                     wait_idle();
                     bound_armed = 1'b1;
                     bound_limit = int'(payload[15:0]);
+                    bound_floor = int'(payload[31:16]);
+                    bound_ordinal = int'(payload[39:32]);
                 end
                 KIND_MEASURE: begin
                     measure_active = 1'b1;

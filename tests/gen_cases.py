@@ -55,6 +55,7 @@ VLMAX          = 32 * LANES
 PARTIAL_LENGTH = VLMAX * 25 // 32
 SHORT_LENGTHS  = sorted({1, LANES - 1, LANES, LANES + 1, 7, 8, 9, 13})
 FINISH_SLACK   = 24
+PAIR_SLACK     = 20
 CASES_DIR    = os.path.join(ROOT, "tests", "cases")
 
 FMA_OPCODES     = list(range(0x10, 0x1A))
@@ -164,6 +165,30 @@ def cancelling_operands(rng, position, base=None):
 
 
 # ============================================================================
+# Finish times of an operation accepted alone
+# ============================================================================
+
+FINISH_EMPTY   = 7
+FINISH_NONE    = 9
+FINISH_LATENCY = {"fma": 16, "alu": 12, "compare": 13, "store": 13}
+LOAD_LATENCY   = 8
+
+
+def finish_time(unit, vl, active, beats):
+    """Cycles from acceptance to completion with distinct source banks, and a
+    load's beats all offered at once. A store sends at least one beat."""
+    if unit == "load":
+        return LOAD_LATENCY + beats if vl else FINISH_EMPTY
+    if unit == "store":
+        return FINISH_LATENCY["store"] + max(active, beats, 1)
+    if vl == 0:
+        return FINISH_EMPTY
+    if active == 0:
+        return FINISH_NONE
+    return FINISH_LATENCY[unit] + active
+
+
+# ============================================================================
 # Vector file writer
 # ============================================================================
 
@@ -253,17 +278,23 @@ class Case:
                 counts[index % LANES] += 1
         return counts
 
-    def bound(self, vl, masked, vm, store=False, shared=1):
-        """Times the next operation, which must complete within A + 24 cycles, or
-        within k x A + 24 where k (shared) of its sources lie in one bank."""
-        active = shared * max(self.active_per_lane(vl, masked, vm))
-        # A store moves at most one beat per cycle, so where its beats outnumber A the
-        # bound counts beats instead (the specification's A + 24 cannot hold there).
-        if store:
+    def bound(self, vl, masked, vm, unit, shared=1):
+        """Times the next operation against the finish times of the interface
+        datasheet (section 3.6): exact where its sources lie in distinct banks,
+        and between that and k x A + 24 where k (shared) of them lie in one bank."""
+        active = max(self.active_per_lane(vl, masked, vm))
+        beats = cluster.beat_count(vl, LANES)
+        if unit == "store":
             mask = self.model.get_mreg(vm) if masked else (1 << VLMAX) - 1
             beats = len({index // LANES for index in range(vl) if (mask >> index) & 1})
-            active = max(active, beats)
-        self.emit(KIND_BOUND, active + FINISH_SLACK)
+        exact = finish_time(unit, vl, active, beats)
+        upper = exact if shared == 1 or active == 0 else shared * active + FINISH_SLACK
+        self.emit(KIND_BOUND, upper | exact << 16)
+
+    def pair_bound(self, sources, active):
+        """Times the second of the next two operations, an FMA and an ALU one
+        that read the given number of sources in one bank, from the first's acceptance."""
+        self.emit(KIND_BOUND, (sources * active + 1) // 2 + PAIR_SLACK | 1 << 32)
 
     # ------------------------------------------------------------------------
     # loads and stores
@@ -989,14 +1020,15 @@ def test_random(seed):
 
 
 def test_masked():
-    """DR-13 all-zero masks on every unit, and the A + 24 and k x A + 24 finish-time bounds."""
+    """DR-13 all-zero masks on every unit, the finish times of operations accepted alone,
+    and the bound for an FMA and an ALU operation that share a bank."""
     case = Case("masked", 909)
     rng = case.rng
     case.stall()
     case.init_registers()
 
-    def timed(build, vl, masked, vm, store=False, shared=1):
-        case.bound(vl, masked, vm, store, shared)
+    def timed(build, vl, masked, vm, unit, shared=1):
+        case.bound(vl, masked, vm, unit, shared)
         build()
         case.idle()
 
@@ -1016,12 +1048,12 @@ def test_masked():
     for name, pattern in patterns:
         case.set_mask(1, pattern(), scratch=30)
         for vl in (VLMAX, PARTIAL_LENGTH):
-            timed(lambda: case.op(cluster.VFMADD_VV, vd=10, vs1=1, vs2=2, vs3=3, vm=1, masked=1, vl=vl), vl, 1, 1)
-            timed(lambda: case.op(cluster.VADD_VV, vd=11, vs1=4, vs2=5, vm=1, masked=1, vl=vl), vl, 1, 1)
-            timed(lambda: case.store(6, masked=1, vm=1, vl=vl), vl, 1, 1, store=True)
+            timed(lambda: case.op(cluster.VFMADD_VV, vd=10, vs1=1, vs2=2, vs3=3, vm=1, masked=1, vl=vl), vl, 1, 1, "fma")
+            timed(lambda: case.op(cluster.VADD_VV, vd=11, vs1=4, vs2=5, vm=1, masked=1, vl=vl), vl, 1, 1, "alu")
+            timed(lambda: case.store(6, masked=1, vm=1, vl=vl), vl, 1, 1, "store")
             timed(lambda: case.op(cluster.VMFLT_VF, vd=2, vs1=7, vm=1, masked=1, vl=vl,
-                                  scalar=fp32.ONE), vl, 1, 1)
-            timed(lambda: case.op(cluster.VMXOR_MM, vd=3, vs1=1, vs2=4, vm=1, masked=1, vl=vl), vl, 1, 1)
+                                  scalar=fp32.ONE), vl, 1, 1, "compare")
+            timed(lambda: case.op(cluster.VMXOR_MM, vd=3, vs1=1, vs2=4, vm=1, masked=1, vl=vl), vl, 1, 1, "compare")
             case.load(12, case.random_vector(), masked=1, vm=1, vl=vl)
             case.store(12)
             case.store(13, masked=1, vm=2)
@@ -1032,29 +1064,34 @@ def test_masked():
 
     # unmasked, from short to full length; a load with all its beats offered at once
     for vl in (0, 1, 9, 100, VLMAX):
-        timed(lambda: case.op(cluster.VFMUL_VF, vd=15, vs1=1, vl=vl, scalar=fp32.ONE), vl, 0, 0)
-        timed(lambda: case.op(cluster.VSRA_VV, vd=16, vs1=4, vs2=5, vl=vl), vl, 0, 0)
-        timed(lambda: case.store(15, vl=vl), vl, 0, 0, store=True)
-        timed(lambda: case.load(17, case.random_vector(), vl=vl), vl, 0, 0)
+        timed(lambda: case.op(cluster.VFMUL_VF, vd=15, vs1=1, vl=vl, scalar=fp32.ONE), vl, 0, 0, "fma")
+        timed(lambda: case.op(cluster.VSRA_VV, vd=16, vs1=4, vs2=5, vl=vl), vl, 0, 0, "alu")
+        timed(lambda: case.op(cluster.VMSEQ_VV, vd=5, vs1=4, vs2=5, vl=vl), vl, 0, 0, "compare")
+        timed(lambda: case.op(cluster.VMNOT_M, vd=6, vs1=5, vl=vl), vl, 0, 0, "compare")
+        timed(lambda: case.store(15, vl=vl), vl, 0, 0, "store")
+        timed(lambda: case.load(17, case.random_vector(), vl=vl), vl, 0, 0, "load")
 
     # bank conflicts: k sources in one bank, each result stored after it
     conflicts = [
-        (2, lambda vl, masked: case.op(cluster.VADD_VV, vd=18, vs1=8, vs2=16, vm=1, masked=masked, vl=vl),
+        (2, "alu", lambda vl, masked: case.op(cluster.VADD_VV, vd=18, vs1=8, vs2=16, vm=1, masked=masked, vl=vl),
          lambda: case.store(18)),
-        (2, lambda vl, masked: case.op(cluster.VMSLT_VV, vd=4, vs1=9, vs2=17, vm=1, masked=masked, vl=vl),
+        (2, "compare", lambda vl, masked: case.op(cluster.VMSLT_VV, vd=4, vs1=9, vs2=17, vm=1, masked=masked, vl=vl),
          lambda: case.store(22, masked=1, vm=4)),
-        (2, lambda vl, masked: case.op(cluster.VFMUL_VV, vd=19, vs1=10, vs2=26, vm=1, masked=masked, vl=vl),
+        (2, "fma", lambda vl, masked: case.op(cluster.VFMUL_VV, vd=19, vs1=10, vs2=26, vm=1, masked=masked, vl=vl),
          lambda: case.store(19)),
-        (2, lambda vl, masked: case.op(cluster.VFMADD_VV, vd=20, vs1=11, vs2=12, vs3=27, vm=1, masked=masked, vl=vl),
+        (2, "fma", lambda vl, masked: case.op(cluster.VFMADD_VV, vd=20, vs1=11, vs2=12, vs3=27, vm=1, masked=masked,
+                                              vl=vl),
          lambda: case.store(20)),
-        (3, lambda vl, masked: case.op(cluster.VFMADD_VV, vd=24, vs1=8, vs2=16, vs3=24, vm=1, masked=masked, vl=vl),
+        (3, "fma", lambda vl, masked: case.op(cluster.VFMADD_VV, vd=24, vs1=8, vs2=16, vs3=24, vm=1, masked=masked,
+                                              vl=vl),
          lambda: case.store(24)),
-        (3, lambda vl, masked: case.op(cluster.VFNMSUB_VV, vd=21, vs1=13, vs2=29, vs3=5, vm=1, masked=masked, vl=vl),
+        (3, "fma", lambda vl, masked: case.op(cluster.VFNMSUB_VV, vd=21, vs1=13, vs2=29, vs3=5, vm=1, masked=masked,
+                                              vl=vl),
          lambda: case.store(21)),
     ]
     for vl in (1, 13, 100, VLMAX):
-        for shared, build, check in conflicts:
-            timed(lambda: build(vl, 0), vl, 0, 1, shared=shared)
+        for shared, unit, build, check in conflicts:
+            timed(lambda: build(vl, 0), vl, 0, 1, unit, shared=shared)
             check()
 
     # one active element, one per word (k reads for each), random, one full lane
@@ -1067,9 +1104,36 @@ def test_masked():
     for pattern in patterns:
         case.set_mask(1, pattern(), scratch=30)
         for vl in (VLMAX, PARTIAL_LENGTH):
-            for shared, build, check in conflicts:
-                timed(lambda: build(vl, 1), vl, 1, 1, shared=shared)
+            for shared, unit, build, check in conflicts:
+                timed(lambda: build(vl, 1), vl, 1, 1, unit, shared=shared)
                 check()
+
+    # an ALU and an FMA operation in consecutive cycles, with two to five sources
+    # in bank 0, from each turn of bank 0 and in both orders
+    alus = [
+        (2, lambda: case.op(cluster.VADD_VV, vd=5, vs1=8, vs2=16)),
+        (1, lambda: case.op(cluster.VADD_VV, vd=5, vs1=8, vs2=17)),
+        (1, lambda: case.op(cluster.VADD_VX, vd=5, vs1=8, scalar=3)),
+    ]
+    fmas = [
+        (2, lambda: case.op(cluster.VFMUL_VV, vd=6, vs1=24, vs2=0)),
+        (3, lambda: case.op(cluster.VFMADD_VV, vd=6, vs1=24, vs2=0, vs3=16)),
+        (1, lambda: case.op(cluster.VFMUL_VF, vd=6, vs1=0, scalar=fp32.ONE)),
+    ]
+    for turn in range(6):
+        for (alu_reads, alu), (fma_reads, fma) in itertools.product(alus, fmas):
+            for alu_first in (True, False):
+                bank_zero_turn(case, turn)
+                case.pair_bound(alu_reads + fma_reads, 32)
+                if alu_first:
+                    alu()
+                    fma()
+                else:
+                    fma()
+                    alu()
+                case.idle()
+        case.store(5)
+        case.store(6)
     case.closing_check(vectors=list(range(32)), masks=list(range(8)))
     return case
 
