@@ -202,6 +202,24 @@ The findings are listed below.
        granted by its seventh cycle in L2. ``test=review`` (load into ``v0``,
        chained store, FMA and ALU contending for bank 0, and parts 7 to 9).
        Bound property of the lane model.
+   * - R5-1
+     - Seven mutants survived the bench of release 1.0. Top 100 (an ALU
+       operation with no active element in a lane) and lane 1 (the read order
+       in a shared bank) delayed completion within every bound that the
+       interface datasheet then stated. Lane 29 changes only the lane's
+       ``sb_done`` port, which the lane's bench does not see.
+     - moderate
+     - The interface datasheet states an exact finish time for each operation
+       class, with and without active elements, and a bound for an FMA and an
+       ALU operation that share a bank. The bench holds every timed operation
+       to them. The arguments for top 0, 2, 17 and 29 and lane 29 are written
+       in the run record of the surviving mutants. The lane's bench still
+       compares only the cluster's ports, since it is the cluster bench with
+       the lane inside, and no lane-level bench or model exists. Lane 29
+       stays a listed survivor.
+     - ``test=masked`` (310 timed finishes, 108 of them shared-bank pairs),
+       which catches top 100 and lane 1. The mutant check of both levels in
+       the release 1.1 ``make signoff``.
    * - R5-2
      - Committed reports and the hand-off copies named the build machine's
        folders by absolute path, so a report read differently from another
