@@ -10,8 +10,9 @@
 # repair_design and repair_timing run on the routed parasitics, only new and
 # resized cells are legalised, and the design is routed again from a new
 # global route (its detailed route as long as the flow's own). The
-# result is kept only if the router leaves no violation and every net is
-# routed; otherwise the routed database stands and the log says why. Hold is
+# result is kept only if the router leaves no violation, every net is
+# routed and no slew, capacitance or timing figure is worse; otherwise the
+# routed database stands and the log says why. Hold is
 # repaired to 0 ps (ECO_HOLD_MARGIN), a change of more than 100 cells
 # (ECO_MAX_CELLS) is refused, and the detailed route stops after 64
 # passes (ECO_DR_END_ITER).
@@ -22,6 +23,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
+
+# load_design leaves every cell free. Without the flow's list, repair_design
+# drove a 100 um net with an HB1xp67 (412 ps of slew at SS).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -114,7 +121,10 @@ set failed [catch {
     }
 
     remove_fillers
-    set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
+    # The route of a change moves routed slews by up to about 60 ps on the
+    # top's long load distribution nets, so pins near the limit are
+    # buffered with the margin of the flow's global route stage.
+    set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 30}]
     set cap_margin  [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 10}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {[dict get $before setup_ps] < 0} {
@@ -261,7 +271,23 @@ if {$failed} {
 }
 close $cells_rpt
 
-if {$markers || !$routed} {
+# A change that leaves more slew or capacitance misses than it found, or a
+# hold or setup miss that the routed database did not have, is refused.
+set worse {}
+foreach key {slew cap} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+        lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
+    }
+}
+foreach key {setup_ps hold_ps} {
+    if {[dict get $after $key] < 0 && [dict get $after $key] < [dict get $before $key]} {
+        lappend worse "$key [format %.1f [dict get $before $key]] -> [format %.1f [dict get $after $key]]"
+    }
+}
+if {$markers || !$routed || [llength $worse]} {
+    if {[llength $worse]} {
+        eco_say "worse after the change: [join $worse {, }]"
+    }
     eco_say "change rejected: the routed database is kept"
     close $eco_rpt
     file copy -force $results/5_3_fillcell.odb $out

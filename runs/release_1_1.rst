@@ -1,0 +1,125 @@
+.. ===========================================================================
+.. release_1_1.rst : run record of release 1.1
+.. ===========================================================================
+
+======================
+Release 1.1 run record
+======================
+
+1 What was built
+================
+
+Release 1.1 is built by one ``make signoff FLOW_CORES=10 CORES=5
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 4f0d3bf, placed beside
+the working checkout so that ``signoff``'s lock check reads the locked
+limits, from an empty build folder. The commit holds the changes of the run
+record "boundary hold from the clock structure" (load edge gate, capture
+lead, one port reference, lane minimum delays, hold margins), the finish
+times of the interface datasheet's section 3.6 with their bench checks (run
+record "tests for the surviving mutants of release 1.0") and report paths
+relative to the repository and the build folder. A trial of the same
+command on commit e102d57 was stopped in the lane's detailed route when
+those bench changes were ready, so that the release run would hold them.
+
+The run started on 2026-12-24 at 21:24. The machine also ran the CI trial
+(``.ci/run`` on a fresh clone of 4f0d3bf with an empty HOME: ``make test:
+every step passed``, 1,748 s) during the lane's flow.
+
+2 Lane
+======
+
+================================ ============ ============================================
+Part                             Time         Result
+================================ ============ ============================================
+Lane flow, RTL to GDS and views  21:24-22:54  detailed route 52.6 min; ECO stage: nothing
+                                              to repair
+Lane ``signoff run``             22:55-23:06  SIGNOFF PASS, 28 passed, lock compared
+(beside the top's flow)
+Lane release run, ``--release``  23:11-23:40  SIGNOFF PASS, 29 passed; record: 16 of 16
+``-j 4``, own ``--out``                       items passed
+================================ ============ ============================================
+
+The lane's sign-off figures equal those of the working run of commit
+efe0f19 (run record "boundary hold from the clock structure", section 6):
+setup +45.8 ps (func SS), hold +5.0 ps (FF), cell area 4,053.5 um2, IR
+0.50% (3.49 mV), clock-pin slew 24.4 ps, skew 31.8 ps, port skew 15.6 ps,
+power 56.68 mW, utilisation 54.1%, mutants 96.7% (29 of 30) and 100% of
+control, coverage 99.85% of lines and 99.62% of branches, DRC 0 and LVS
+pass. Mutant 1 of release 1.0 is now caught; mutant 29 survives (run record
+"tests for the surviving mutants of release 1.0", section 4).
+
+Hold cells in the input cone of each lane port group on the final database
+(``make lane-cone-report LANE_STAGE=6_final``, 2 threads, after the lane's
+sign-off): issue 6 of 1,750 cone cells, load 100 of 135, st_credit 0 of 2,
+the same as the working run.
+
+3 Top
+=====
+
+================================ ============ ============================================
+Part                             Time         Result
+================================ ============ ============================================
+Top flow, RTL to GDS and views   22:55-01:04  detailed route 55.1 min; ECO stage changed
+                                              four cells and routed the level again (57
+                                              min)
+Hand-off views                   01:04        every view of both levels (MANIFEST)
+Top ``signoff run``              from 01:05   FAIL ``electrical`` (9 slew pins) and
+                                              ``lvs`` (one wire missing from the GDS);
+                                              the checks below
+================================ ============ ============================================
+
+The top's flow placed the spine against the lane's new views from its
+start. Its post-route ECO stage found two slew pins on the routed database,
+changed the netlist and routed the level again. The stage's report::
+
+    routed database: setup 42.4 ps, hold 2.3 ps, slew 2, capacitance 0 pins
+    2 cells added, 2 resized, 0 moved, 0 removed; 8 nets touched, wires of all 15576 routed nets removed
+    after the change: setup 48.7 ps, hold 0.8 ps, slew 9, capacitance 0 pins
+    router markers 0, every net routed: yes
+    change kept
+
+The change made slew worse, and the stage kept it because it judged only
+the router's markers. The top's sign-off then read the same nine pins::
+
+    FAIL  electrical   11 of 13 items passed, 336 s
+            fail slew/func/SS: 9 pins over; worst u_scoreboard.done_flags[45]$_DFF_P_/D 0.423 ns (at most 0.32), wire5258/Y 0.4128 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed, 694 s
+            fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 108.423 um
+
+The nine pins, from the final report of the level (``6_finish.rpt``):
+
+=================================== ======= ======= =====================================
+Pin                                 Slew    Limit   Net
+=================================== ======= ======= =====================================
+``u_scoreboard.done_flags[45]/D``   423.02  320     driven by ``wire5258`` (HB1xp67)
+``wire5258/Y``                      412.81  320     added by the ECO stage
+``_13285_/Y``                       354.97  320     ``iss_count[30]`` to lane 5
+``_10533_/Y``                       354.80  320     ``ld_data[176]`` to lane 5
+``_10528_/Y``                       353.24  320     ``ld_data[181]`` to lane 5
+``_10580_/Y``                       337.38  320     ``ld_data[64]`` to lane 2
+``place2528/Y``                     333.63  320     ``ld_present`` of lane 2
+``_10570_/Y``                       326.54  320     ``ld_data[74]`` to lane 2
+``_10557_/Y``                       320.48  320     ``ld_data[87]`` to lane 2
+=================================== ======= ======= =====================================
+
+Cause, read from the logs and the databases:
+
+- The stage loads the design with ORFS's ``load_design``, which applies no
+  ``DONT_USE_CELLS``, so ``repair_design`` buffered a 109 um net with
+  HB1xp67, a delay cell that the flow never uses as a buffer. That cell
+  drives the worst pin.
+- The other pins are the load distribution's long nets to the two east
+  lanes (one inverter at x = 9 to 32 um driving about 310 um of wire) and
+  one issue net. A probe of the same pins (``get_property slew_max``, SS)
+  read 203 to 256 ps at global route, 182 to 334 ps on the routed database
+  and 320 to 355 ps after the ECO stage's new route. The flow's global
+  route repair (``SLEW_MARGIN`` 30) targets 224 ps and left five of them
+  above that. A new route of the level moves these slews by up to about
+  60 ps, so a repair with the ECO stage's margin of 10% fixed two pins and
+  the new route put seven others over.
+- The missing GDS wire was not traced in this session.
+
+Fix in the flow (``flow/common/eco.tcl``): the stage applies the flow's
+``DONT_USE_CELLS``, repairs slew with the 30% margin of the global route
+stage, and refuses a change after which slew, capacitance, setup or hold
+is worse than on the routed database.
