@@ -117,7 +117,17 @@ Cause, read from the logs and the databases:
   above that. A new route of the level moves these slews by up to about
   60 ps, so a repair with the ECO stage's margin of 10% fixed two pins and
   the new route put seven others over.
-- The missing GDS wire was not traced in this session.
+- The same ``repair_design -slew_margin 30 -cap_margin 20`` run again on
+  the global route database, after ``estimate_parasitics
+  -global_routing``, reports ``Found 86 slew violations``, ``Inserted 2
+  buffers in 86 nets`` and 0 remaining, yet the timer then reads the same
+  203 to 256 ps on these pins. Why the repair counts them as met was not
+  traced.
+- The missing GDS wire belongs to ``net4201``, from the hold cell
+  ``hold4202`` to the scan input of a store window flop. The route of the
+  ECO stage ends it with an M2 segment 3 nm long and with no extension
+  (``VIA23 ( 46740 * ) ( 46737 * 0 )`` in the sign-off's DEF), which the
+  GDS does not hold. How the stream drops it was not traced.
 
 Fix in the flow (``flow/common/eco.tcl``): the stage applies the flow's
 ``DONT_USE_CELLS``, repairs slew with the 30% margin of the global route
