@@ -133,3 +133,24 @@ Fix in the flow (``flow/common/eco.tcl``): the stage applies the flow's
 ``DONT_USE_CELLS``, repairs slew with the 30% margin of the global route
 stage, and refuses a change after which slew, capacitance, setup or hold
 is worse than on the routed database.
+
+4 Slew at the lane pins
+=======================
+
+The slew probe above read 532 ps at ``u_lane5/ld_data[26]``, the far end of
+the net whose driver read 256 ps. The lanes' timing views give their input
+pins no slew limit, and the top's constraints set none on the design, so
+neither the flow's repair nor the top's sign-off judged those pins. On the
+global route database of this run (``estimate_parasitics
+-global_routing``, SS), 299 lane input pins read over 320 ps, 68 of them
+``ld_*`` pins, and the worst 1,074.6 ps. With ``set_max_transition 320
+[current_design]`` read after the constraints, ``repair_design
+-slew_margin 30 -cap_margin 20`` on the same database found 189 slew
+violations, inserted 457 buffers in 189 nets, and left no pin over 320 ps.
+
+The top's constraints now set the kit's 320 ps on the design (commit
+7b6b3db). The lane is timed alone with a BUFx4 driving each input, which
+gives faster edges than 320 ps; flat timing of both netlists times the
+real edges, and its figures are the ones that count at the boundary. A
+trial of the top's flow to global route with the new constraint was
+started from this run's lane views.
