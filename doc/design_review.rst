@@ -12,7 +12,7 @@ Agogo-VPU design review
 Rows DR-1 to DR-13 come from a review of the design specification against
 the requirements, in which concrete cases were worked by reading. No flow or
 simulation was run for it. Rows R2-1 to R2-6 are further cases found later by
-reading the specification. Rows R5-1 to R5-5 come from the run records and
+reading the specification. Rows R5-1 to R5-6 come from the run records and
 reports of release 1.0. This document records the findings and what covers each, and it
 describes no review meeting. Every fix below is part of the design
 specification or the interface specification.
@@ -263,6 +263,16 @@ The findings are listed below.
      - ``make own-lane-min-budget`` in the release 1.1 ``make signoff``, which
        fails when the lane's constraints lack the groups' minimum delays, and
        the issue-cone count of hold cells in the run record of boundary hold.
+   * - R5-6
+     - The lanes' timing views give their input pins no slew limit, and the
+       top set none on the design, so the top drove lane inputs with edges
+       far over the kit's 320 ps (release 1.0: 204 pins, worst 782.6 ps at
+       SS) and no check at either level saw it.
+     - serious
+     - The top's constraints set 320 ps on the design, so that the flow
+       buffers those nets and the top's sign-off judges the lane pins.
+     - The top's electrical check in the next ``make signoff``. Not yet run
+       with the limit (run record "release 1.1", section 4).
 
 2 Margins
 =========

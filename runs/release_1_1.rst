@@ -148,6 +148,12 @@ global route database of this run (``estimate_parasitics
 -slew_margin 30 -cap_margin 20`` on the same database found 189 slew
 violations, inserted 457 buffers in 189 nets, and left no pin over 320 ps.
 
+Read the same way on the routed databases with sign-off's extracted SPEF
+at SS, release 1.0's top (the closure run of 8df34be) drives 204 lane input
+pins over 320 ps, 47 of them ``ld_*``, worst 782.6 ps at
+``u_lane2/ld_data[5]``; the top of this run drives 265, 70 of them
+``ld_*``, worst 1,203.0 ps at ``u_lane5/ld_data[30]``.
+
 The top's constraints now set the kit's 320 ps on the design (commit
 7b6b3db). The lane is timed alone with a BUFx4 driving each input, which
 gives faster edges than 320 ps; flat timing of both netlists times the
