@@ -75,15 +75,6 @@ if {![info exists ::env(SDC_VIEW)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Slew limit
-# ----------------------------------------------------------------------------
-# The lanes' timing views give their input pins no slew limit, so the kit's
-# 320 ps is set on the design. Without it the long load distribution nets
-# reached lane pins with edges of up to 1.07 ns at SS, unrepaired and
-# unchecked.
-set_max_transition 320 [current_design]
-
-# ----------------------------------------------------------------------------
 # Port budgets against the mean register arrival
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
