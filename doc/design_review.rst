@@ -269,10 +269,11 @@ The findings are listed below.
        far over the kit's 320 ps (release 1.0: 204 pins, worst 782.6 ps at
        SS) and no check at either level saw it.
      - serious
-     - The top's constraints set 320 ps on the design, so that the flow
-       buffers those nets and the top's sign-off judges the lane pins.
-     - The top's electrical check in the next ``make signoff``. Not yet run
-       with the limit (run record "release 1.1", section 4).
+     - Open. A limit of 320 ps on the whole design repaired the nets in a
+       trial to global route but took 1,785 hold buffers there, so it was
+       not kept.
+     - Run record "release 1.1", section 4 (the probe at SS and the trial).
+       No check covers it yet.
 
 2 Margins
 =========

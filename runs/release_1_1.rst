@@ -154,9 +154,28 @@ pins over 320 ps, 47 of them ``ld_*``, worst 782.6 ps at
 ``u_lane2/ld_data[5]``; the top of this run drives 265, 70 of them
 ``ld_*``, worst 1,203.0 ps at ``u_lane5/ld_data[30]``.
 
-The top's constraints now set the kit's 320 ps on the design (commit
-7b6b3db). The lane is timed alone with a BUFx4 driving each input, which
-gives faster edges than 320 ps; flat timing of both netlists times the
-real edges, and its figures are the ones that count at the boundary. A
-trial of the top's flow to global route with the new constraint was
-started from this run's lane views.
+A trial of the top's flow from synthesis to global route, with
+``set_max_transition 320 [current_design]`` in the top's constraints (commit
+7b6b3db), this run's lane views and 3 threads, gave these repair figures
+against the run's own:
+
+========================================== ================ ================
+Step                                       This run         With the limit
+========================================== ================ ================
+Placement repair: slew violations,         198, 187 in 93   88, 198 in 88
+buffers in nets
+Global route repair: slew violations,      159, 97 in 136   37, 57 in 37
+buffers in nets
+Global route hold repair: endpoints        64               798
+Global route hold buffers                  65               1,785
+Global route setup, worst after repair     0.678 ps         29.745 ps
+========================================== ================ ================
+
+The limit repaired the nets, but the hold repair after it took 1,785
+buffers, mostly on scan inputs of the store FIFO's output registers, which
+sit behind a clock gate. A design limit also binds the clock nets, and a
+repair of the gated clock nets would explain later capture clocks there,
+but this was not traced. With the hold-buffer limit of 10% at stake, the
+limit was taken out of the constraints again (the revert of 7b6b3db), and
+the item stays open: a limit that binds only data pins, or the lanes'
+views with an input slew limit, is the next trial.
