@@ -63,9 +63,8 @@ Top flow, RTL to GDS and views   22:55-01:04  detailed route 55.1 min; ECO stage
                                               four cells and routed the level again (57
                                               min)
 Hand-off views                   01:04        every view of both levels (MANIFEST)
-Top ``signoff run``              from 01:05   FAIL ``electrical`` (9 slew pins) and
-                                              ``lvs`` (one wire missing from the GDS);
-                                              the checks below
+Top ``signoff run``              01:05-02:25  SIGNOFF FAIL, 25 passed; failed:
+                                              routing, drc, lvs, electrical
 ================================ ============ ============================================
 
 The top's flow placed the spine against the lane's new views from its
@@ -79,12 +78,36 @@ changed the netlist and routed the level again. The stage's report::
     change kept
 
 The change made slew worse, and the stage kept it because it judged only
-the router's markers. The top's sign-off then read the same nine pins::
+the router's markers. The top's sign-off (``SIGNOFF FAIL agogo_vpu (not
+signed off): 25 passed; failed: routing, drc, lvs, electrical``) read the
+same nine pins, and rule markers that the router had not reported::
 
     FAIL  electrical   11 of 13 items passed, 336 s
             fail slew/func/SS: 9 pins over; worst u_scoreboard.done_flags[45]$_DFF_P_/D 0.423 ns (at most 0.32), wire5258/Y 0.4128 ns (at most 0.32)
     FAIL  lvs          6 of 7 items passed, 694 s
             fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 108.423 um
+    FAIL  routing      5 of 17 items passed, 993 s
+            fail rules/Corner_Spacing/M3: 876 in .../routing/violations.txt
+            fail rules/Min_Area/M2: 12251 in .../routing/violations.txt
+    FAIL  drc          2 of 7 items passed, 4486 s
+            fail rule/M3.S.6: 769 of 'Min. corner-to-corner spacing between two M3 : 20nm' ... stock blocks have none
+            fail rule/V1.M2.EN.2: 11793 of 'enclosure of V1 by M2 on one side : 5nm' ... stock blocks have none
+
+The routing check's markers by rule: corner spacing 81 (M2), 876 (M3), 243
+(M4) and 20 (M5); minimum area 12,251 (M2), 950 (M3), 647 (M4), 273 (M5)
+and 3 (M6); five more on one net. The flow's own route of the same level
+had none in the closure run (release 1.0), so these come from the stage's
+own route. Its pin access, global and detailed route lack the platform's
+``FASTROUTE_TCL`` (routing layers and layer adjustments) and the hooks of
+the flow's route stages; which difference leaves the markers was not
+traced. The stage now makes no change unless ``ECO_ROUTE`` is 1, so a
+``make signoff`` keeps the routed database with its own misses.
+
+The other figures of the top's sign-off: setup +43.9 ps (func SS), hold
++0.8 ps (FF), IR 1.347%, clock-pin slew 34.2 ps, port skew 51.9 ps, power
+344.31 mW, 11,040 cells after synthesis, cell area 2,400.1 um2, bench 16 of
+16, gate-level 24 of 24, mutants 86.7% and 100% (control mutant 100 now
+caught), coverage 99.90% and 99.76%.
 
 The nine pins, from the final report of the level (``6_finish.rpt``):
 
@@ -132,7 +155,18 @@ Cause, read from the logs and the databases:
 Fix in the flow (``flow/common/eco.tcl``): the stage applies the flow's
 ``DONT_USE_CELLS``, repairs slew with the 30% margin of the global route
 stage, and refuses a change after which slew, capacitance, setup or hold
-is worse than on the routed database.
+is worse than on the routed database. The stage with these changes ran once
+on a copy of this run's routed top (8 threads, ``ECO_ROUTE`` not yet
+gated)::
+
+    routed database: setup 42.4 ps, hold 2.3 ps, slew 2, capacitance 0 pins
+    33 cells added, 38 resized, 0 moved, 0 removed; 135 nets touched, wires of all 15576 routed nets removed
+    after the change: setup 54.6 ps, hold 1.5 ps, slew 1, capacitance 0 pins
+    router markers 0, every net routed: yes
+    change kept
+
+One slew pin was left, and the database went through no sign-off, so its
+routing rules are unknown.
 
 4 Slew at the lane pins
 =======================

@@ -6,7 +6,8 @@
 # setup and hold at every corner. Fanout is not counted here: the timer's
 # fanout count (sta::max_fanout_violation_count) crashed on the routed lane;
 # sign-off's electrical check judges it.
-# With nothing to repair, the routed database is written on unchanged. Else
+# With nothing to repair, or a change found while ECO_ROUTE is not 1, the
+# routed database is written on unchanged. Else
 # repair_design and repair_timing run on the routed parasitics, only new and
 # resized cells are legalised, and the design is routed again from a new
 # global route (its detailed route as long as the flow's own). The
@@ -92,6 +93,18 @@ if {[env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
     set hold_margin $::env(ECO_FORCE_HOLD_MARGIN)
     set need 1
     eco_say "stage test: hold margin $hold_margin ps forced"
+}
+
+# The stage's own route of a change broke the deck's rules at the top
+# (12,251 M2 minimum-area and 11,793 V1 enclosure markers at sign-off, with
+# 0 router markers), so a change is routed only when ECO_ROUTE is 1.
+if {$need && ![env_var_equals ECO_ROUTE 1] && ![env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
+    eco_say "change not made: ECO_ROUTE is not 1, so the routed database is kept with its misses"
+    puts $cells_rpt "# no change"
+    close $cells_rpt
+    close $eco_rpt
+    file copy -force $results/5_3_fillcell.odb $out
+    exit
 }
 
 if {!$need} {
