@@ -213,3 +213,47 @@ but this was not traced. With the hold-buffer limit of 10% at stake, the
 limit was taken out of the constraints again (the revert of 7b6b3db), and
 the item stays open: a limit that binds only data pins, or the lanes'
 views with an input slew limit, is the next trial.
+
+5 Own checks of the run
+=======================
+
+The run's own checks read the databases above, the top's as the ECO stage
+left it. Flat timing of both netlists with sign-off's extracted parasitics
+(``make own-flat-timing``, 4 jobs), worst slack in ps:
+
+====== ====== =========== =========== ========== ==========
+Mode   Corner Setup WNS   Setup TNS   Hold WNS   Hold TNS
+====== ====== =========== =========== ========== ==========
+func   SS     29.48       0.00        15.51      0.00
+func   FF     191.87      0.00        0.80       0.00
+shift  SS     799.71      0.00        15.51      0.00
+shift  FF     998.36      0.00        0.80       0.00
+====== ====== =========== =========== ========== ==========
+
+The load/store interface by part in the same run (path excerpts, func mode
+at SS; "below 150" counts the paths with hold cells and less than 150 ps of
+setup slack):
+
+======================== ====== ========== ======== ============ ==========
+Part                     Paths  With hold  Worst    Hold cells   Below 150
+                                                    on the worst
+======================== ====== ========== ======== ============ ==========
+``lsu_ld_*`` pins        200    198        128.92   104.19       138
+``lsu_st_*`` pins        211    0          43.82    --           0
+======================== ====== ========== ======== ============ ==========
+
+Both parts meet the release 1.0 figure plus the hold-cell delay that it
+carried (49.7 and 17.83 ps), and the store side carries no hold cell. The
+load side keeps 138 paths with hold cells under 150 ps, against 20 in the
+working run of efe0f19, so the aim stays missed. The clock report gives a
+latest sink of 492.3 ps at SS and a skew of 95.9 ps (limits 600 and 100
+ps; 472.1 and 83.2 ps in the working run). The cell mix gives hold buffers
+of 0.58% (lane, 324) and 5.42% (top, 1,783) of cell area, and SLVT shares
+of 8.50% and 6.84% of cells. The lane minimum budget passes (the
+constraints' delays lie inside the budgets that this run's flat timing
+gives for every group), and the scan shift, four-state, partition and IR
+split checks pass.
+
+These figures rest on a top that failed its sign-off. They are not release
+figures, and the budgets document keeps the working run's figures for
+section 3.3.
