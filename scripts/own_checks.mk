@@ -10,7 +10,7 @@ OWN_BUILD        ?= build/own
 OWN_JOBS         ?= 4
 
 # the run that the reports name
-OWN_RUN          ?= make in $(CURDIR), commit $(shell git rev-parse --short HEAD 2>/dev/null)
+OWN_RUN          ?= make at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
 # sign-off folders of both levels
 OWN_LANE_SIGNOFF ?= build/signoff/vpu_lane
