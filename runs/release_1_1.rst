@@ -257,3 +257,10 @@ split checks pass.
 These figures rest on a top that failed its sign-off. They are not release
 figures, and the budgets document keeps the working run's figures for
 section 3.3.
+
+Copies of the run's flat timing, path excerpts, clock report, cell mix,
+lane minimum budget and hold drift reports are in ``doc/reports/`` with the
+suffix ``_release_1_1_run``. The run's own reports named its checkout's
+folder in their "Run" line; the copies name the commit only, as the own
+checks now do. The run took ``make signoff: 19275 s, exit status 1``
+(321 min), with the top's ECO route (57 min) and DRC (75 min) in it.
