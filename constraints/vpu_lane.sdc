@@ -70,15 +70,18 @@ if {![info exists ::env(SDC_VIEW)]} {
 # output's is the hold uncertainty less the earliest arrival that the
 # spine's hold checks allow, each worst over every port of the group and
 # all lanes at FF, where hold binds, less a margin of 10 ps, in ps against
-# the lane's reference register. The lane repairs hold against these; the
-# spine's share is checked at the top against the lane's timing views.
+# the lane's reference register. Each value is at or below the lowest
+# budget of the measured layouts, and the store and scoreboard outputs,
+# whose budgets moved by 5 and 10 ps between layouts, sit that far lower
+# again. The lane repairs hold against these; the spine's share is checked
+# at the top against the lane's timing views.
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
 set half_period [expr {$clock_period / 2.0}]
 set input_max   [dict get [list func 600 shift $half_period] $mode]
 set output_max  [dict get [list func 750 shift $half_period] $mode]
-set min_delay   [dict create issue 10 load 6 st_credit 17 ld_credit -18 store -26 scoreboard -40]
+set min_delay   [dict create issue 10 load 6 st_credit 17 ld_credit -18 store -33 scoreboard -58]
 
 # issue
 set issue_inputs [get_ports {iss_* rst_n}]

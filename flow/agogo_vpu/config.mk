@@ -117,12 +117,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
                                 -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Hold is repaired with this margin after the tree and again at global
-# route; the post-route ECO stage repairs what is left on the routed
-# database. The margin is the 99th-percentile hold slack lost from the tree
-# to the routed, extracted database by the endpoints within 30 ps of hold
-# at FF, 10.3 ps in the release 1.0 top, rounded up (make own-hold-drift;
-# budgets, section 1.7).
-export HOLD_SLACK_MARGIN      = 11
+# route, and nothing repairs hold on the routed database. The margin covers
+# the 99.9th-percentile hold slack lost from the tree to the routed,
+# extracted database by the endpoints within 30 ps of hold at FF, at most
+# 18.2 ps in the measured tops, so sign-off's own hold check sees what is
+# left (make own-hold-drift; budgets, section 1.7).
+export HOLD_SLACK_MARGIN      = 19
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 

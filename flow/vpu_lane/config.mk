@@ -95,13 +95,12 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold is repaired with this margin after the tree and again at global
-# route; the post-route ECO stage repairs what is left on the routed
-# database. The margin is the 99th-percentile hold slack lost from the tree
-# to the routed, extracted database by the endpoints within 30 ps of hold
-# at FF, 4.1 ps in the release 1.0 lane, but not below the 8 ps of that
-# lane, whose routed database had no hold miss (make own-hold-drift;
-# budgets, section 1.7).
-export HOLD_SLACK_MARGIN      = 8
+# route, and nothing repairs hold on the routed database. The margin covers
+# the 99.9th-percentile hold slack lost from the tree to the routed,
+# extracted database by the endpoints within 30 ps of hold at FF, at most
+# 10.0 ps in the measured lanes, so sign-off's own hold check sees what
+# is left (make own-hold-drift; budgets, section 1.7).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
