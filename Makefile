@@ -83,6 +83,11 @@ checks-fail: flow-ci
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl > $(FAULTS)/checks.log 2>&1; then \
 	    echo "checks.tcl passed a constraint that matches nothing"; exit 1; fi
 	grep -q "FAIL: constraints" $(FAULTS)/checks.rpt
+	$(PYTHON) tests/faults/damage_min_ports.py $(FAULTS)/min_ports
+	if $(PYTHON) scripts/lane_min_budget.py --tables $(FAULTS)/min_ports --out $(FAULTS)/min_budget \
+	    > $(FAULTS)/min_budget.log 2>&1; then \
+	    echo "lane_min_budget.py passed a minimum delay above its budget"; exit 1; fi
+	grep -q "FAIL: scoreboard minimum delay" $(FAULTS)/min_budget.log
 	@echo "checks-fail: every damaged input was caught"
 
 # ----------------------------------------------------------------------------

@@ -177,26 +177,31 @@ from):
 - output: the earliest arrival at the lane's driver that the spine's hold
   checks allow, with their 10 ps of hold uncertainty inside.
 
-The constraints take the worst port of each group over all lanes at FF,
-where hold binds, less a margin of 10 ps; for an output, the 10 ps of
-uncertainty that the lane's own check adds again is taken off too. The
-release 1.0 layout (closure make signoff of commit 8df34be) gave the
-figures below (``doc/reports/lane_min_budget_release_1_0.rpt``).
+The budget of a group is its worst port over all lanes at FF, where hold
+binds, less a margin of 10 ps; for an output, the 10 ps of uncertainty that
+the lane's own check adds again is taken off too. The check fails when a
+constraint lies above its group's budget. The budgets of the two full runs
+(``doc/reports/lane_min_budget_release_1_0.rpt`` and
+``doc/reports/lane_min_budget_release_1_1_run.rpt``, the make signoff of
+commit 4f0d3bf) and the constraints are listed below, in ps. The store and
+scoreboard budgets moved between layouts by up to 5 and 10 ps (the working
+run of commit efe0f19 gave -28 and -38 ps), so their constraints lie 7 and
+10 ps below the lowest budget.
 
-=========== ====== ====================== ======= ======= =========== ========
-Group       Dir    Ports                  SS      FF      Budget      Release
-                                                                      1.0
-=========== ====== ====================== ======= ======= =========== ========
-issue       in     ``iss_*``, ``rst_n``   50.01   20.12   10 ps       -50 ps
-load        in     ``ld_valid``,          43.82   16.16   6 ps        -50 ps
+=========== ====== ====================== =========== =========== ==========
+Group       Dir    Ports                  Budget,     Budget,     Constraint
+                                          release 1.0 4f0d3bf
+=========== ====== ====================== =========== =========== ==========
+issue       in     ``iss_*``, ``rst_n``   10          14          10
+load        in     ``ld_valid``,          6           16          6
                    ``ld_data``,
                    ``ld_present``
-st_credit   in     ``st_credit``          76.42   27.89   17 ps       -50 ps
-credit      out    ``ld_credit``          17.42   17.90   -18 ps      -50 ps
-store       out    ``st_*`` but           38.90   25.01   -26 ps      -50 ps
+st_credit   in     ``st_credit``          17          24          17
+credit      out    ``ld_credit``          -18         -7          -18
+store       out    ``st_*`` but           -26         -23         -33
                    ``st_credit``
-scoreboard  out    ``sb_*``               60.45   39.94   -40 ps      -50 ps
-=========== ====== ====================== ======= ======= =========== ========
+scoreboard  out    ``sb_*``               -40         -48         -58
+=========== ====== ====================== =========== =========== ==========
 
 The same delays bind in shift mode, whose clock tree is the same. The SS
 figures are larger for the inputs, so the FF ones bind there too. For the
@@ -220,31 +225,29 @@ launch earlier than that, the top's repair takes the difference.
 ---------------------------
 
 The flow repairs hold with ``HOLD_SLACK_MARGIN`` after the clock tree and
-again at global route, and the post-route ECO stage repairs what is left
-on the routed, extracted database, to 0 ps. ``make own-hold-drift``
-(``scripts/hold_drift.py``) times the hold slack of every endpoint of a
-level after the tree (placement parasitics), at global route and routed
-(sign-off's extracted parasitics), and reports how much it drops. On the
-release 1.0 databases, for the endpoints within 30 ps of hold, at FF, in
-ps (``doc/reports/hold_drift_release_1_0.rpt``):
+again at global route. No stage repairs hold on the routed, extracted
+database, so the margin must cover the drop from the tree to that database.
+``make own-hold-drift`` (``scripts/hold_drift.py``) times the hold slack of
+every endpoint of a level after the tree (placement parasitics), at global
+route and routed (sign-off's extracted parasitics), and reports how much it
+drops. For the endpoints within 30 ps of hold, at FF, in ps, the two full
+runs gave the drops below (``doc/reports/hold_drift_release_1_0.rpt`` and
+``doc/reports/hold_drift_release_1_1_run.rpt``, the make signoff of commit
+4f0d3bf).
 
-=========== ========= ================= ================= =================
-Level       Endpoints Tree to routed,   Global route to   Release 1.0
-                      99% / 99.9%       routed, 99.9%     routed misses
-=========== ========= ================= ================= =================
-vpu_lane    4,256     4.1 / 9.5         8.2               0
-agogo_vpu   3,985     10.3 / 17.8       13.8              0
-=========== ========= ================= ================= =================
+=========== ================= ================= ================= ========
+Level       Release 1.0,      Commit 4f0d3bf,   Worst drop,       Margin
+            99% / 99.9%       99% / 99.9%       either run
+=========== ================= ================= ================= ========
+vpu_lane    4.1 / 9.5         3.2 / 10.0        13.1              10 ps
+agogo_vpu   10.3 / 17.8       7.2 / 13.6        22.2              18 ps
+=========== ================= ================= ================= ========
 
-The ECO stage repairs hold on the routed database, so the margin needs to
-cover only most of the drop: each level's margin is the 99th-percentile
-drop from the tree to the routed database, rounded up, but not below a
-margin whose routed database had no miss, since a change by the ECO stage
-costs a detailed route of its level. That gives 11 ps for the top (10.3 ps)
-and keeps 8 ps for the lane (4.1 ps, below the 8 ps that left no miss in
-release 1.0). The 99.9th percentiles (9.5 and 17.8 ps) would have doubled
-the top's hold cells after the tree (2,580 against 1,267 at 8 ps, 7.73%
-against 3.95% of its cell area, in a trial of the tree stage).
+Each level's margin is the larger 99.9th-percentile drop, rounded up. An
+endpoint whose drop is larger still, about one in a thousand, is judged by
+sign-off's hold check at FF and listed as a miss if it fails. A trial of the
+top's tree stage at 18 ps took 2,580 hold cells against 1,267 at 8 ps,
+7.73% against 3.95% of the top's cell area, under the limit of 10%.
 
 2 Load and store path to the farthest lane
 ==========================================

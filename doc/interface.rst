@@ -43,9 +43,10 @@ ring_rst_n in        Ring reset, active low, synchronous to ``ring_clk``
 2.1 Core reset
 --------------
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles. This covers the
-two-flop synchronizer through which the ring side sees it (three ring periods
-are 30 ns, 32 cycles are 40 ns).
+``rst_n`` must stay low for at least 32 ``clk`` cycles (40 ns). This covers
+the two-flop synchronizer through which the ring side sees it (three ring
+periods, 30 ns) and a ring write passed to the ``clk`` domain just before
+the ring side sees it, which lands within four ``clk`` cycles (5 ns).
 
 The reset has the following effects.
 
@@ -63,7 +64,10 @@ The reset has the following effects.
   contents are undefined.
 - A ring access to a ``clk`` register during the reset ends with status 1.
   A ring write that reaches the ``clk`` domain while ``rst_n`` is low is
-  dropped, so it never lands after the reset.
+  dropped. A write that the ring station has not yet passed to the ``clk``
+  domain when it sees the reset is dropped too, and STATUS bit 1 then reads
+  0. A write therefore lands before the reset ends, and is cleared by it,
+  or is dropped. It never lands after the reset.
 
 The sequencer and the LSU are in the core reset domain. ``seq_op_ready`` and
 ``lsu_ld_ready`` are registered outputs, so they can still be high in the
@@ -495,7 +499,8 @@ continuously through a four-phase request and acknowledge handshake with
 two-flop synchronizers on both sides. A read returns the shadow, which is at
 most 16 ring cycles old while ``rst_n`` is high. A write to one of them is
 accepted (status 0) when no earlier write is pending, and takes effect in
-the ``clk`` domain within 16 ring cycles. Writes to ID and STATUS are
+the ``clk`` domain within 16 ring cycles unless a core reset drops it
+(section 2.1). Writes to ID and STATUS are
 ignored with status 0.
 
 Where a write meets a completion in one ``clk`` cycle, the outcome is fixed

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_report.py : insertion delay and skew of clk, flat
+# clock_report.py : insertion delay and skew of both clocks, flat
 # ============================================================================
 
 import argparse
@@ -125,6 +125,34 @@ def session_report(name, rows, lanes, judged):
     return lines, pins, failures
 
 
+def ring_report(name, rows, judged):
+    """Insertion delay of the ring_clk flops, all in the spine's ring station."""
+    lines = [f"Session {name}, ring_clk", ""]
+    failures = []
+    flops = [r for r in rows if r["kind"] == "flop"]
+    sources = [r for r in rows if r["kind"] == "source"]
+    if not flops:
+        failures.append(f"{name}: no flop of ring_clk")
+        return lines, failures
+    if not sources:
+        failures.append(f"{name}: no cell behind the ring_clk port")
+    arrivals = [r["arrival"] for r in flops]
+    latest = max(flops, key=lambda r: r["arrival"])
+    earliest = min(flops, key=lambda r: r["arrival"])
+    lines.append(f"{'Flops':>6} {'Min':>7} {'Mean':>7} {'Max':>7}")
+    lines.append(spread(arrivals, 6))
+    lines.append("")
+    lines.append(f"Latest flop      {latest['arrival']:7.1f} ps  {latest['pin']}")
+    lines.append(f"Earliest flop    {earliest['arrival']:7.1f} ps  {earliest['pin']}")
+    lines.append(f"Skew             {latest['arrival'] - earliest['arrival']:7.1f} ps  (reported, not judged)")
+    if judged and latest["arrival"] > INSERTION_LIMIT_PS:
+        over = sum(1 for value in arrivals if value > INSERTION_LIMIT_PS)
+        failures.append(f"{name}: ring_clk insertion {latest['arrival']:.1f} ps at {latest['pin']}, "
+                        f"{over} flops over {INSERTION_LIMIT_PS:.0f} ps")
+    lines.append("")
+    return lines, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="clock report of the flat sessions")
     parser.add_argument("--out", required=True, help="folder of the flat timing sessions")
@@ -140,13 +168,14 @@ def main():
         record = json.loads(path.read_text())
         lanes = len(record["sessions"][next(iter(record["sessions"]))]["figures"]["lanes"].split(","))
         lines = [
-            "Clock report of clk, agogo_vpu with every vpu_lane linked from its netlist",
+            "Clock report of clk and ring_clk, agogo_vpu with every vpu_lane linked from its netlist",
             f"Parasitics: {record['parasitics']}",
             "Arrival: rising edge at the pin from the clock source at the clk port, midway",
             "between the early and late arrivals of the 5% derates; it includes the delay of",
             "the SDC's driving cell at the port.",
             f"Limits at {JUDGED_CORNER}: insertion at most {INSERTION_LIMIT_PS:.0f} ps to any flop or SRAM clock pin,",
-            f"skew at most {SKEW_LIMIT_PS:.0f} ps over every flop and SRAM clock pin of clk.",
+            f"skew at most {SKEW_LIMIT_PS:.0f} ps over every flop and SRAM clock pin of clk. The ring_clk flops,",
+            f"all in the ring station, are held to the same insertion limit; their skew is reported only.",
             "",
         ]
         failures = []
@@ -166,6 +195,13 @@ def main():
                 section, pins, missed = session_report(name, rows, lanes, corner == JUDGED_CORNER)
                 lines.extend(section)
                 pin_lines.extend(pins)
+                failures.extend(missed)
+                rows, unclocked = read_arrivals(out / name / "ring_clock_pins.tsv")
+                if unclocked:
+                    failures.append(f"{name}: ring_clk reaches no arrival at {len(unclocked)} pins, "
+                                    f"such as {unclocked[0]}")
+                section, missed = ring_report(name, rows, corner == JUDGED_CORNER)
+                lines.extend(section)
                 failures.extend(missed)
     except (CheckError, KeyError, StopIteration, json.JSONDecodeError) as error:
         print(f"FAIL: {error}")

@@ -70,3 +70,28 @@ proc write_clock_arrivals {clock lanes file} {
     close $table
     puts "clock $clock: [llength $srams] SRAMs and $flops flops written to $file"
 }
+
+# Arrivals at the flops of a clock without lanes or SRAMs (ring_clk), in
+# the same table form.
+proc write_flop_arrivals {clock file} {
+    if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
+        error "time unit is [sta::unit_scale time] s, not 1 ps"
+    }
+    sta::worst_slack_cmd max
+    set table [open $file w]
+    puts $table "kind\tgroup\tpin\tearly_ps\tlate_ps"
+
+    # source
+    foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+        puts $table [join [list source top [get_full_name $pin] {*}[clock_arrival $pin]] \t]
+    }
+
+    # flops
+    set flops 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        puts $table [join [list flop spine [get_full_name $pin] {*}[clock_arrival $pin]] \t]
+        incr flops
+    }
+    close $table
+    puts "clock $clock: $flops flops written to $file"
+}

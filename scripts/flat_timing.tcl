@@ -84,6 +84,7 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 # clock arrivals
 source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_arrivals clk $lanes [file join $out clock_pins.tsv]
+write_flop_arrivals ring_clk [file join $out ring_clock_pins.tsv]
 
 # path classes between the clock's groups, and hold buffers on the
 # load/store interface

@@ -324,17 +324,17 @@ def level_figures(level, inputs, sessions, near):
 
 
 def suggested(figures, flow_margin):
-    """The suggested margin of a level, the 99th-percentile drop that it starts from, and its count.
+    """The suggested margin of a level, the 99.9th-percentile drop that it starts from, and its count.
 
-    The 99th-percentile drop from the clock tree to the routed database at FF, over the near-critical
-    endpoints, rounded up; the post-route ECO stage repairs the rest. It is not set below the flow's
-    margin of the measured databases when their routed database has no hold miss at either corner, since
-    a lower margin is not shown to leave the ECO stage nothing to route again.
+    The 99.9th-percentile drop from the clock tree to the routed database at FF, over the near-critical
+    endpoints, rounded up. No stage repairs hold on the routed database, so sign-off's hold check is
+    left only the rest. It is not set below the flow's margin of the measured databases when their
+    routed database has no hold miss at either corner, since a lower margin is not shown to be safe.
     """
     row = figures.get("fast")
     if row is None or not row.get("critical"):
         raise CheckError("no near-critical endpoint at the fast corner")
-    value = row["critical"][99.0]
+    value = row["critical"][99.9]
     margin = max(0, math.ceil(value - 1e-9))
     if all(corner["below_zero"] == 0 for corner in figures.values()):
         margin = max(margin, math.ceil(flow_margin - 1e-9))
@@ -441,19 +441,19 @@ def report(arguments, inputs, sessions, figures, near):
             lines.append("")
 
         margin, value, count = suggested(figures[level], inputs[level]["margin"])
-        lines += [f"  Suggested margin for {design}: {margin} ps (99th-percentile drop {ps(value)} ps from the tree "
+        lines += [f"  Suggested margin for {design}: {margin} ps (99.9th-percentile drop {ps(value)} ps from the tree "
                   f"to routed, over {count} near-critical endpoints at FF)", ""]
 
     overall = {level: suggested(figures[level], inputs[level]["margin"])[0] for level in inputs}
     lines += [
         f"{section} Suggested hold margin",
         "",
-        "Rule: the post-route ECO stage repairs hold on the routed database, so the margin of each level is",
-        "the 99th-percentile drop (nearest rank) from the clock tree to the routed database at FF, over the",
+        "Rule: no stage repairs hold on the routed database, so the margin of each level is the",
+        "99.9th-percentile drop (nearest rank) from the clock tree to the routed database at FF, over the",
         f"endpoints with less than {near:g} ps of hold slack after the tree, rounded up to a whole ps. It is",
         "not set below the flow's margin of the measured databases where their routed database has no hold",
-        "miss at either corner: a lower margin is not shown to leave the ECO stage, whose change costs a",
-        "detailed route of the level, nothing to repair.",
+        "miss at either corner: a lower margin is not shown to be safe. Sign-off's hold check judges the",
+        "endpoints whose drop is larger.",
         "",
         "  Suggested HOLD_SLACK_MARGIN: "
         + ", ".join(f"{inputs[level]['design']} {overall[level]} ps (flow {inputs[level]['margin']:g} ps)"

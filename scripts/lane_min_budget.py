@@ -17,8 +17,10 @@
 #
 # The SS figures are reported beside them. Values are rounded down to whole
 # ps, and the lane constraints' minimum delays are listed with them. A
-# session that fails, a missing figure, a group without a port or
-# constraints without the groups' minimum delays fail the script.
+# minimum delay above its group's budget fails the script, as do a session
+# that fails, a missing figure, a group without a port and constraints
+# without the groups' minimum delays. --tables reads the port tables of an
+# earlier run instead of timing the cluster again.
 
 import argparse
 import concurrent.futures
@@ -133,8 +135,9 @@ def read_ports(path):
 
 def main():
     parser = argparse.ArgumentParser(description="lane port minimum delays from the flat cluster")
-    parser.add_argument("--lane", required=True, help="the lane's sign-off folder")
-    parser.add_argument("--top", required=True, help="the top's sign-off folder")
+    parser.add_argument("--lane", help="the lane's sign-off folder")
+    parser.add_argument("--top", help="the top's sign-off folder")
+    parser.add_argument("--tables", help="folder of an earlier run's func_SS and func_FF port tables")
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=float, default=10.0, help="ps taken off each group's figure")
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "agogo_vpu.sdc"))
@@ -148,24 +151,31 @@ def main():
     report.unlink(missing_ok=True)
     try:
         constrained = sdc_min_delays(Path(arguments.lane_sdc))
-        lane_netlist, lane_spefs = flat_timing.level_inputs(arguments.lane, "vpu_lane", CORNERS, False)
-        top_netlist, top_spefs = flat_timing.level_inputs(arguments.top, "agogo_vpu", CORNERS, False)
-        inputs = (lane_netlist, lane_spefs, top_netlist, top_spefs)
-        libraries = {corner: flat_timing.liberty(corner, out / "liberty") for corner in CORNERS}
-        references = {corner: lane_reference(arguments.lane, corner) for corner in CORNERS}
-        failed = []
-        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            jobs = [pool.submit(session, corner, references[corner], inputs, libraries, out, arguments.sdc)
-                    for corner in CORNERS]
-            for job in concurrent.futures.as_completed(jobs):
-                corner, seconds, problems = job.result()
-                print(f"session func_{corner}: {'ran' if not problems else 'FAILED'} in {seconds} s")
-                for problem in problems[:20]:
-                    print(f"  {problem}")
-                if problems:
-                    failed.append(corner)
-        if failed:
-            raise CheckError(f"sessions failed: {', '.join(failed)}")
+        if arguments.tables:
+            tables = Path(arguments.tables)
+            lane_netlist = top_netlist = f"port tables of {tables}"
+        else:
+            if not (arguments.lane and arguments.top):
+                raise CheckError("--lane and --top are needed without --tables")
+            tables = out
+            lane_netlist, lane_spefs = flat_timing.level_inputs(arguments.lane, "vpu_lane", CORNERS, False)
+            top_netlist, top_spefs = flat_timing.level_inputs(arguments.top, "agogo_vpu", CORNERS, False)
+            inputs = (lane_netlist, lane_spefs, top_netlist, top_spefs)
+            libraries = {corner: flat_timing.liberty(corner, out / "liberty") for corner in CORNERS}
+            references = {corner: lane_reference(arguments.lane, corner) for corner in CORNERS}
+            failed = []
+            with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+                jobs = [pool.submit(session, corner, references[corner], inputs, libraries, out, arguments.sdc)
+                        for corner in CORNERS]
+                for job in concurrent.futures.as_completed(jobs):
+                    corner, seconds, problems = job.result()
+                    print(f"session func_{corner}: {'ran' if not problems else 'FAILED'} in {seconds} s")
+                    for problem in problems[:20]:
+                        print(f"  {problem}")
+                    if problems:
+                        failed.append(corner)
+            if failed:
+                raise CheckError(f"sessions failed: {', '.join(failed)}")
 
         lines = ["Lane port minimum delays from the flat cluster (func mode)",
                  f"Run: {arguments.run}" if arguments.run else "Run: not named",
@@ -177,15 +187,17 @@ def main():
                  "uncertainty inside). Worst over every port of the group and all lanes.",
                  f"Budget: input, the FF figure less {arguments.margin:g} ps; output, {HOLD_UNCERTAINTY_PS:g} ps less "
                  f"the FF figure less {arguments.margin:g} ps;",
-                 "rounded down to whole ps. SDC: the minimum delay in the lane's constraints.", "",
+                 "rounded down to whole ps. SDC: the minimum delay in the lane's constraints, which must",
+                 "not exceed the budget.", "",
                  f"{'Group':<11} {'Dir':<6} {'Ports':<46} {'SS':>8} {'FF':>8}  {'Worst port (FF)':<28} "
                  f"{'Budget':>7} {'SDC':>7}"]
         budgets = {}
+        looser = []
         for group, direction in GROUPS:
             figures = {}
             worst_port = ""
             for corner in CORNERS:
-                rows = [r for r in read_ports(out / f"func_{corner}" / "min_ports.tsv")
+                rows = [r for r in read_ports(tables / f"func_{corner}" / "min_ports.tsv")
                         if r["group"] == group and r["direction"] == direction]
                 if not rows:
                     raise CheckError(f"func_{corner}: no port of the group {group} ({direction})")
@@ -199,12 +211,17 @@ def main():
             else:
                 budget = math.floor(HOLD_UNCERTAINTY_PS - figures["FF"] - arguments.margin)
             budgets[group] = budget
+            if constrained[group] > budget:
+                looser.append(f"{group} minimum delay {constrained[group]:g} ps is above its budget of {budget} ps")
             lines.append(f"{group:<11} {direction:<6} {GROUP_PORTS[group]:<46} {figures['SS']:>8.2f} "
                          f"{figures['FF']:>8.2f}  {worst_port:<28} {budget:>7d} {constrained[group]:>7g}")
-        lines += ["", "The worst port of each group, with its path: min_paths.rpt of each session.",
-                  "lane min budget: PASS"]
+        lines += ["", "The worst port of each group, with its path: min_paths.rpt of each session."]
+        lines += [f"FAIL: {line}" for line in looser]
+        lines.append(f"lane min budget: {'FAIL' if looser else 'PASS'}")
         report.write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
+        if looser:
+            return 1
     except (CheckError, flat_timing.CheckError) as error:
         print(f"FAIL: {error}")
         print("lane min budget: FAIL")

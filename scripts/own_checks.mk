@@ -182,10 +182,12 @@ own-checks-fail: own-estimate-inputs
 	    --out $(OWN_FAULTS)/flat > $(OWN_FAULTS)/flat_timing.log 2>&1; then \
 	    echo "flat_timing.py passed a net without parasitics"; exit 1; fi
 	grep -q "drivers with loads have no parasitics" $(OWN_FAULTS)/flat_timing.log
+	$(PYTHON) $(OWN_FAULT_SCRIPTS)/damage_arrivals.py --add 700 $(OWN_FAULTS)/flat/func_SS/ring_clock_pins.tsv
 	if $(PYTHON) $(OWN_SCRIPTS)/clock_report.py --modes func --corners SS \
 	    --out $(OWN_FAULTS)/flat > $(OWN_FAULTS)/clock_report.log 2>&1; then \
-	    echo "clock_report.py passed lane wires ten times too heavy"; exit 1; fi
+	    echo "clock_report.py passed lane wires ten times too heavy and a late ring_clk flop"; exit 1; fi
 	grep -q "FAIL: func_SS: insertion" $(OWN_FAULTS)/clock_report.log
+	grep -q "FAIL: func_SS: ring_clk insertion" $(OWN_FAULTS)/clock_report.log
 
 # budget slack without parasitics, and on a SPEF with a line cut in half
 	if $(PYTHON) $(OWN_SCRIPTS)/budget_slack.py --lane $(OWN_FAULTS)/bare --top $(OWN_ESTIMATE)/agogo_vpu \

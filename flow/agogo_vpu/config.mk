@@ -120,15 +120,17 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
 # route, and nothing repairs hold on the routed database. The margin covers
 # the 99.9th-percentile hold slack lost from the tree to the routed,
 # extracted database by the endpoints within 30 ps of hold at FF, at most
-# 18.2 ps in the measured tops, so sign-off's own hold check sees what is
+# 17.8 ps in the measured tops, so sign-off's own hold check sees what is
 # left (make own-hold-drift; budgets, section 1.7).
-export HOLD_SLACK_MARGIN      = 19
+export HOLD_SLACK_MARGIN      = 18
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
-# Routed slew on the spine's long nets came out up to 49% above the limit
-# that repair met at global route (0.477 ns against 0.32 ns at SS).
-export SLEW_MARGIN            = 30
+# Routed slew on the spine's long nets came out up to 49% above the slew
+# that repair met at global route, and the timer read up to 14% more at
+# global route on the pins that repair counted as met (256 ps against its
+# 224 ps target). The target is 320 ps / (1.49 x 1.14) = 188 ps or less.
+export SLEW_MARGIN            = 42
 export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------

@@ -306,6 +306,14 @@ module vpu_ring_station #(
         end
     end
 
+    // A write whose request is not yet up when the station sees the core in
+    // reset is dropped, since the reset can be over before the request
+    // reaches the clk side. A request raised before that lands within four
+    // clk cycles, inside the shortest reset.
+    logic drop_write;
+
+    assign drop_write = core_in_reset & ~(ring_req & ring_write);
+
     always_ff @(posedge ring_clk) begin
         if (!reset_n) begin
             ring_req      <= 1'b0;
@@ -318,9 +326,11 @@ module vpu_ring_station #(
                     write_pending <= 1'b0;
             end else if (!ring_req && !ack_sync) begin
                 ring_req   <= 1'b1;
-                ring_write <= write_pending;
+                ring_write <= write_pending & ~core_in_reset;
             end
-            if (core_write)
+            if (drop_write)
+                write_pending <= 1'b0;
+            if (core_write && !core_in_reset)
                 write_pending <= 1'b1;
         end
     end
