@@ -74,8 +74,9 @@ The sequencer and the LSU are in the core reset domain. ``seq_op_ready`` and
 first cycle in which ``rst_n`` is low. A transfer in that cycle is void on
 both sides, and neither side counts it.
 
-After ``rst_n`` returns high, ``seq_op_ready`` and ``lsu_ld_ready`` rise
-within 4 cycles. No port accepts a transfer before then. The sequencer may
+After the reset, ``seq_op_ready`` and ``lsu_ld_ready`` are sampled high at
+the latest at the fourth rising edge of ``clk`` after the first one that
+samples ``rst_n`` high. No port accepts a transfer before then. The sequencer may
 hold ``seq_op_valid`` high from the first cycle after the reset.
 
 2.2 Ring reset
@@ -84,9 +85,12 @@ hold ``seq_op_valid`` high from the first cycle after the reset.
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles. It clears the
 ring station's packet state, the scratch register and the shadow copies of
 the ``clk`` registers, and abandons a write that has not yet reached the
-``clk`` domain (that write may or may not take effect). While ``ring_rst_n``
-is low, ``ring_out_valid`` is low and words on ``ring_in`` are dropped. The
-first word after the reset ends is handled normally. The ring reset has no
+``clk`` domain (that write may or may not take effect). From the second
+``ring_clk`` cycle of the reset, ``ring_out_valid`` is low, and words on
+``ring_in`` are dropped while ``ring_rst_n`` is low. The first word after
+the reset ends is handled normally. Until the first refresh of the shadow
+copies, at most 5 ring cycles after the reset ends, a read of FLAGS,
+OP_COUNT or ELEMENT_COUNT returns zero with status 0. The ring reset has no
 effect on the ``clk`` domain or on operations.
 
 3 Sequencer link
@@ -292,8 +296,11 @@ an older one start before it ends and read each element once it is written
 (chaining). This holds for vector and mask registers alike.
 
 The cluster has four operation slots and at most two operations in flight
-in each unit (FMA, ALU, load, store). An operation is accepted one per
-cycle while a slot is free, ``seq_op_ready`` is high and no hazard holds.
+in each unit (FMA, ALU, load, store). At most one operation is
+accepted per cycle. ``seq_op_ready`` stays high while a three-entry queue
+ahead of the issue stage has room, so up to seven operations can be
+accepted and not completed. They wait there for a slot and for their
+hazards.
 
 Dense operations without bank conflicts run at one element per lane per
 cycle. Operations use distinct banks when their registers differ modulo 8.
@@ -301,12 +308,14 @@ An FMA or ALU operation with ``vl = 32 x LANES`` issued back to back with
 another of the same unit leaves no idle cycle between the two in any lane.
 
 The finish times of an operation accepted while no other operation is in
-flight are listed below, in cycles from its acceptance to its completion.
+flight are listed below, in cycles from the ``clk`` edge that accepts it to
+the edge at which ``seq_cmp_valid`` is sampled high for it.
 ``A`` is the largest number of active elements in one lane, and ``B`` is the
 number of beats that the operation moves (a store with no active element
 moves one). The figures are exact for FMA and ALU operations whose sources
-lie in distinct banks, for a load whose beats are all offered at once, and
-for a store while ``lsu_st_ready`` stays high.
+lie in distinct banks, for a load whose beats are offered back to back from
+no later than the cycle in which it is accepted (``B + 9`` when the beats
+start the cycle after), and for a store while ``lsu_st_ready`` stays high.
 
 ======================== ======= =========================== ==================
 Operation                vl = 0  vl > 0, no active element   A > 0
@@ -333,10 +342,12 @@ completes in 9 cycles. A ``vadd.vv`` of two sources in one bank with
 ``A = 32`` takes 60 cycles.
 
 An FMA and an ALU operation accepted in consecutive cycles, while no other
-operation is in flight, share a bank when ``n`` of their sources lie in it
-(``n`` is 2 to 5). The second of the two then completes at most
-``ceil(n x A / 2) + 20`` cycles after the first was accepted, where ``A`` is
-the largest number of active elements in one lane of either operation.
+operation is in flight, share a bank when both read a source in it. The
+second of the two then completes at most ``n x W + 20`` cycles after the
+first was accepted, where ``n`` (2 to 5) counts the sources of both
+operations in that bank, and ``W`` is the largest number of register words
+in one lane that hold an active element of either operation. A word holds
+elements ``2j`` and ``2j + 1``, so ``W = ceil(A / 2)`` for dense operations.
 Which of the two is accepted first, and where the bank's turn stands, do
 not change this bound.
 
@@ -443,7 +454,9 @@ A packet is six valid words on consecutive cycles. The first valid word
 after an invalid word, or after a complete packet, is a header. A packet
 that is cut short by an invalid word is not executed: a write does not take
 effect. The words before the cut leave as they would in a complete packet,
-because each word leaves before the station can see the cut. The words are listed below.
+because each word leaves before the station can see the cut. If the
+address word is cut, the response header carries any status. The words are
+listed below.
 
 ===== ================================================================
 Word  Contents
@@ -473,8 +486,10 @@ Status Meaning
 1      The core is in reset. Used for registers 0x02 to 0x04
 2      No register at this address
 3      Busy: an earlier write has not reached the ``clk`` domain, and
-       this write is dropped
+       this write is dropped. Used for registers 0x02 to 0x04
 ====== =============================================================
+
+Status 1 takes precedence over status 3.
 
 6.3 Registers
 -------------
@@ -486,8 +501,10 @@ Address Name             Access Description
 ======= ================ ====== ========================================================
 0x00    ID               R      ``0x41560100 + LANES`` (``0x41560106`` with six lanes)
 0x01    STATUS           R      Bit 0: core in reset (as seen through the synchronizer).
-                                Bit 1: a write is on its way to the ``clk`` domain
-0x02    FLAGS            R/W1C  OR of bits 5:0 of every completion since the last clear
+                                Bit 1: a write is on its way to the ``clk`` domain.
+                                Other bits read as zero
+0x02    FLAGS            R/W1C  OR of bits 5:0 of every completion since the last clear.
+                                Other bits read as zero
 0x03    OP_COUNT         R/W    Completions sent, modulo 2^32
 0x04    ELEMENT_COUNT    R/W    Sum of ``vl`` of completed legal operations, modulo 2^32
 0x05    SCRATCH          R/W    Ring-domain register, cleared by ``ring_rst_n`` only
@@ -497,11 +514,14 @@ FLAGS, OP_COUNT and ELEMENT_COUNT are in the ``clk`` domain and are cleared
 by ``rst_n``. The station keeps a shadow copy of all three, refreshed
 continuously through a four-phase request and acknowledge handshake with
 two-flop synchronizers on both sides. A read returns the shadow, which is at
-most 16 ring cycles old while ``rst_n`` is high. A write to one of them is
+most 16 ring cycles old when the read's header arrives while ``rst_n`` is
+high (after a ring reset, see section 2.2). A write to one of them is
 accepted (status 0) when no earlier write is pending, and takes effect in
-the ``clk`` domain within 16 ring cycles unless a core reset drops it
-(section 2.1). Writes to ID and STATUS are
-ignored with status 0.
+the ``clk`` domain within 16 ring cycles of its last word unless a core
+reset drops it (section 2.1). A later write to these registers is answered
+with status 3, and STATUS bit 1 reads 1, for at most 16 ring cycles after
+the earlier write's last word. Writes to ID and STATUS are ignored with
+status 0.
 
 Where a write meets a completion in one ``clk`` cycle, the outcome is fixed
 as follows. A written count replaces the count, and that cycle's completion
