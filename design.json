@@ -77,14 +77,14 @@
       "+test=workload",
       "+test=ops",
       "+test=chain",
-      "+test=beats",
-      "+test=illegal",
+      "+test=beats+illegal",
       "+test=stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=masked",
       "+test=reset",
       "+test=ring",
+      "+test=ring_core_reset",
       "+test=review"
     ]
   },

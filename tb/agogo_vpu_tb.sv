@@ -127,6 +127,7 @@ module agogo_vpu_tb;
     bit          clk_running = 1'b1;
     longint      cycle = 0;
     bit          failed = 1'b0;
+    bit          keep_going = 1'b0;
 
     logic [RECORD_BITS-1:0] program_words [PROGRAM_DEPTH];
 
@@ -275,11 +276,13 @@ module agogo_vpu_tb;
                        third[23], 9'(third % (VLMAX + 1)), xorshift(third));
     endfunction
 
+    // +keep_going prints every miss and runs on, to count them
     task automatic fail(string reason);
-        if (!failed)
+        if (!failed || keep_going)
             $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
         failed = 1'b1;
-        $finish;
+        if (!keep_going)
+            $finish;
     endtask
 
     final begin
@@ -323,6 +326,7 @@ module agogo_vpu_tb;
     initial begin : time_limit
         #(TIME_LIMIT_NS);
         fail("time limit reached");
+        $finish;
     end
 
     always @(posedge clk) begin
@@ -1715,6 +1719,202 @@ module agogo_vpu_tb;
     endtask
 
     // ========================================================================
+    // Core reset after a ring write
+    // ========================================================================
+
+    // rst_n start offsets, past the latest landing
+    localparam int WRITE_RESET_OFFSETS = 76;
+    localparam int REFRESH_BOUND       = 16;
+    localparam int STATUS_POLLS        = 6;
+    localparam int STATUS_WAIT         = 12;
+
+    int          refresh_period = 0;
+    int          phase_wait [REFRESH_BOUND];
+    longint      write_reset_cases = 0;
+    int          write_reset_misses [3] = '{default: 0};
+
+    function automatic string clk_register_name(int register);
+        case (register)
+            0:       return "FLAGS";
+            1:       return "OP_COUNT";
+            default: return "ELEMENT_COUNT";
+        endcase
+    endfunction
+
+    // The refresh handshake starts afresh when ring_rst_n ends, so a write that starts a set
+    // number of ring cycles later meets it in a set phase. Core traffic ends first.
+    task automatic ring_reset_anchor(int start);
+        int waited;
+
+        while (ring_tx_queue.size() != 0)
+            ring_wait(1);
+        ring_rst_n = 1'b0;
+        ring_wait(8);
+        waited = 0;
+        while (!queues_empty()) begin
+            ring_wait(1);
+            waited = waited + 1;
+            if (waited > 2000)
+                fail("core traffic before a ring write did not finish");
+        end
+        ring_rst_n = 1'b1;
+        ring_wait(2 + start);
+    endtask
+
+    task automatic push_write(logic [7:0] address, logic [31:0] data, output int tags[6]);
+        ring_push(1'b1, {CMD_WRITE, 6'd0}, tags[0]);
+        ring_push(1'b1, address, tags[1]);
+        for (int i = 0; i < 4; i++)
+            ring_push(1'b1, data[8*i +: 8], tags[2 + i]);
+    endtask
+
+    // Ring cycles from a write's last word to the address word of the first STATUS read that
+    // shows bit 1 low. The reads are cut short after their first data word, so one starts
+    // every four ring cycles, and four runs with the reads moved by a cycle each give the
+    // time to the cycle.
+    task automatic write_pending_time(int start, output int cycles);
+        logic [7:0] words[3];
+        int         write_tags[6];
+        int         read_tags[STATUS_POLLS][3];
+        int         tag;
+
+        cycles = -1;
+        for (int shift = 0; shift < 4; shift++) begin
+            ring_reset_anchor(start);
+            push_write(RING_OP_COUNT, 32'h00D0_0000 + 32'(start << 4) + 32'(shift), write_tags);
+            for (int i = 0; i < shift; i++)
+                ring_push(1'b0, 8'h00, tag);
+            for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+                ring_push(1'b1, {CMD_READ, 6'd0}, read_tags[poll][0]);
+                ring_push(1'b1, RING_STATUS, read_tags[poll][1]);
+                ring_push(1'b1, 8'h00, read_tags[poll][2]);
+                ring_push(1'b0, 8'h00, tag);
+            end
+
+            ring_collect(write_tags[0], words[0]);
+            if (words[0] !== {CMD_RESPONSE, 6'd0})
+                fail($sformatf("OP_COUNT write at refresh start %0d answered %02h", start, words[0]));
+            for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+                for (int i = 0; i < 3; i++)
+                    ring_collect(read_tags[poll][i], words[i]);
+                if (words[0] !== {CMD_RESPONSE, 6'd0})
+                    fail($sformatf("STATUS read cut after one data word answered %02h", words[0]));
+                if (!words[2][1] && (cycles < 0 || 2 + shift + 4 * poll < cycles))
+                    cycles = 2 + shift + 4 * poll;
+            end
+            ring_result.delete();
+        end
+        if (cycles < 0)
+            fail($sformatf("write at refresh start %0d still pending after %0d ring cycles", start, 4 * STATUS_POLLS + 1));
+    endtask
+
+    // A write waits for the refresh in flight, so its pending time less the least one is its
+    // phase in the handshake. Starts are tried until the pending time repeats.
+    task automatic find_refresh_phases();
+        int pending [REFRESH_BOUND];
+        int least;
+
+        write_pending_time(0, pending[0]);
+        least = pending[0];
+        refresh_period = 0;
+        for (int start = 1; start < REFRESH_BOUND && refresh_period == 0; start++) begin
+            write_pending_time(start, pending[start]);
+            if (pending[start] == pending[0])
+                refresh_period = start;
+            else if (pending[start] < least)
+                least = pending[start];
+        end
+        if (refresh_period == 0)
+            fail($sformatf("no refresh period within %0d ring cycles", REFRESH_BOUND));
+        for (int start = 0; start < refresh_period; start++)
+            phase_wait[start] = pending[start] - least;
+        $display("ring core reset: refresh period %0d ring cycles, write pending %0d to %0d ring cycles",
+                 refresh_period, least, least + refresh_period - 1);
+    endtask
+
+    // rst_n at its minimum length from the given clk cycle after a ring write's last word. The
+    // write lands before the reset ends or is dropped. For FLAGS a rejected operation follows
+    // the reset, and a clear that landed after the reset would remove its ILLEGAL flag.
+    task automatic ring_write_then_core_reset(int register, int start, int offset);
+        logic [7:0]  address;
+        logic [31:0] written;
+        logic [31:0] expected;
+        logic [7:0]  header;
+        logic [5:0]  status;
+        logic [31:0] value;
+        int          tags[6];
+        int          tag;
+        int          phase;
+        longint      released_edge;
+
+        address = RING_FLAGS + 8'(register);
+        phase = phase_wait[start];
+        written = (register == 0) ? 32'h0000_003F : {16'h5A5A, 8'(phase), 8'(offset + 1)};
+        expected = (register == 0) ? 32'h0000_0020 : 32'h0;
+
+        // every register nonzero before the write
+        op_queue.push_back(make_op(8'h16, 5'd2, 5'd1, 5'd0, 5'd0, 3'd0, 1'b0, 9'(1 + offset % 24), 32'h4080_0000));
+        completion_queue.push_back(8'h05);
+        ring_reset_anchor(start);
+
+        push_write(address, written, tags);
+        ring_push(1'b0, 8'h00, tag);
+        ring_wait(6);
+
+        wait_cycles(offset);
+        start_core_reset();
+        if (register == 0) begin
+            op_queue.push_back(make_op(8'h00, 5'd4, 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'd5, 32'h0));
+            completion_queue.push_back(8'h20);
+        end
+        release_core_reset(32);
+        released_edge = ring_edges;
+
+        ring_collect(tags[0], header);
+        if (header !== {CMD_RESPONSE, 6'd0})
+            fail($sformatf("%s write before rst_n from clk cycle %0d, refresh phase %0d, answered %02h",
+                           clk_register_name(register), offset, phase, header));
+        ring_result.delete();
+
+        // no write pending after 16 ring cycles
+        ring_wait(STATUS_WAIT);
+        ring_read(RING_STATUS, status, value);
+        if (status !== 6'd0 || value !== 32'h0)
+            fail($sformatf("STATUS read status %0d data %08h, expected 0, after a %s write of %08h and rst_n from clk cycle %0d after the last word, refresh phase %0d",
+                           status, value, clk_register_name(register), written, offset, phase));
+
+        while (ring_edges < released_edge + RING_SETTLE)
+            ring_wait(1);
+        ring_read(address, status, value);
+        write_reset_cases = write_reset_cases + 1;
+        if (status !== 6'd0 || value !== expected) begin
+            write_reset_misses[register] = write_reset_misses[register] + 1;
+            fail($sformatf("%s read status %0d data %08h, expected %08h, after its write of %08h and rst_n from clk cycle %0d after the last word, refresh phase %0d",
+                           clk_register_name(register), status, value, expected, written, offset, phase));
+        end
+        core_idle_wait();
+    endtask
+
+    // Each pair of phase and offset takes the next register in turn, which with three phases
+    // or more gives every register every offset and every phase.
+    task automatic run_ring_core_reset_test();
+        power_on_reset();
+        find_refresh_phases();
+
+        // v1 holds large values, so that vfmul.vf by 4.0 overflows
+        op_queue.push_back(make_op(8'h2B, 5'd1, 5'd0, 5'd0, 5'd0, 3'd0, 1'b0, 9'(VLMAX), 32'h7F00_0000));
+        completion_queue.push_back(8'h00);
+        core_idle_wait();
+
+        for (int start = 0; start < refresh_period; start++)
+            for (int offset = 0; offset < WRITE_RESET_OFFSETS; offset++)
+                ring_write_then_core_reset((phase_wait[start] + offset) % 3, start, offset);
+
+        $display("ring core reset: %0d cases checked, misses FLAGS %0d, OP_COUNT %0d, ELEMENT_COUNT %0d",
+                 write_reset_cases, write_reset_misses[0], write_reset_misses[1], write_reset_misses[2]);
+    endtask
+
+    // ========================================================================
     // Resets from a random start
     // ========================================================================
 
@@ -1843,10 +2043,13 @@ module agogo_vpu_tb;
 
     initial begin : main
         string file_name;
+        string program_names [$];
+        int    first;
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("seed=%d", seed));
+        keep_going = $test$plusargs("keep_going");
         seq_random = seq_random ^ (32'(seed) * 32'h9E37_79B9);
         load_random = load_random ^ (32'(seed) * 32'h85EB_CA6B);
         store_random = store_random ^ (32'(seed) * 32'hC2B2_AE35);
@@ -1857,16 +2060,29 @@ module agogo_vpu_tb;
         if (test_name == "ring") begin
             run_ring_test();
             $display("ring words checked %0d, resets %0d", ring_words_checked, resets_done);
+        end else if (test_name == "ring_core_reset") begin
+            run_ring_core_reset_test();
         end else begin
-            if (test_name == "random")
-                file_name = $sformatf("tests/cases/random_%0d.hex", seed);
-            else
-                file_name = $sformatf("tests/cases/%s.hex", test_name);
-            if (test_name == "reset")
-                random_start_resets();
-            else
-                power_on_reset();
-            run_program(file_name);
+            // Vector files joined by '+' run in turn in one run, each from a power-on reset.
+            // Sign-off allows twelve runs, and this keeps short ones together.
+            program_names = {};
+            first = 0;
+            for (int i = 0; i <= test_name.len(); i++)
+                if (i == test_name.len() || test_name.getc(i) == "+") begin
+                    program_names.push_back(test_name.substr(first, i - 1));
+                    first = i + 1;
+                end
+            foreach (program_names[i]) begin
+                if (program_names[i] == "random")
+                    file_name = $sformatf("tests/cases/random_%0d.hex", seed);
+                else
+                    file_name = $sformatf("tests/cases/%s.hex", program_names[i]);
+                if (program_names[i] == "reset")
+                    random_start_resets();
+                else
+                    power_on_reset();
+                run_program(file_name);
+            end
         end
 
         $display("ops accepted %0d, completions %0d, load beats %0d, store beats %0d",
