@@ -1544,8 +1544,9 @@ module agogo_vpu_tb;
         ring_read(RING_OP_COUNT, status, value);
         if (status != 6'd0)
             fail($sformatf("OP_COUNT read after sweep point %0d/%0d gave status %0d", kind, offset, status));
-        // rst_n clears the count; a write cut by ring_rst_n may or may not land
-        if (kind == 1 ? (value != previous_count && value != written) : (value != 32'h0 && value != written))
+        // rst_n clears the count, and a write never lands after it; a write cut
+        // by ring_rst_n alone may or may not land
+        if (kind == 1 ? (value != previous_count && value != written) : (value != 32'h0))
             fail($sformatf("OP_COUNT %08h after reset sweep point %0d/%0d, written %08h", value, kind, offset, written));
         model_op_count = value;
         if (offset % 4 == 0) begin
