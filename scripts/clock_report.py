@@ -128,12 +128,13 @@ def session_report(name, rows, lanes, judged):
 def ring_report(name, rows, judged):
     """Insertion delay of the ring_clk flops, all in the spine's ring station."""
     lines = [f"Session {name}, ring_clk", ""]
+    pins = []
     failures = []
     flops = [r for r in rows if r["kind"] == "flop"]
     sources = [r for r in rows if r["kind"] == "source"]
     if not flops:
         failures.append(f"{name}: no flop of ring_clk")
-        return lines, failures
+        return lines, pins, failures
     if not sources:
         failures.append(f"{name}: no cell behind the ring_clk port")
     arrivals = [r["arrival"] for r in flops]
@@ -150,7 +151,14 @@ def ring_report(name, rows, judged):
         failures.append(f"{name}: ring_clk insertion {latest['arrival']:.1f} ps at {latest['pin']}, "
                         f"{over} flops over {INSERTION_LIMIT_PS:.0f} ps")
     lines.append("")
-    return lines, failures
+    if judged:
+        pins.append(f"Every ring_clk flop clock pin, {name}, in ps.")
+        pins.append("")
+        pins.append(f"{'Pin':<76} {'Early':>7} {'Late':>7} {'Arrival':>8}")
+        for row in sorted(flops, key=lambda r: r["pin"]):
+            pins.append(f"{row['pin']:<76} {row['early']:>7.1f} {row['late']:>7.1f} {row['arrival']:>8.1f}")
+        pins.append("")
+    return lines, pins, failures
 
 
 def main():
@@ -200,8 +208,9 @@ def main():
                 if unclocked:
                     failures.append(f"{name}: ring_clk reaches no arrival at {len(unclocked)} pins, "
                                     f"such as {unclocked[0]}")
-                section, missed = ring_report(name, rows, corner == JUDGED_CORNER)
+                section, pins, missed = ring_report(name, rows, corner == JUDGED_CORNER)
                 lines.extend(section)
+                pin_lines.extend(pins)
                 failures.extend(missed)
     except (CheckError, KeyError, StopIteration, json.JSONDecodeError) as error:
         print(f"FAIL: {error}")
@@ -211,7 +220,7 @@ def main():
     lines.append(f"clock report: {'FAIL' if failures else 'PASS'}")
     (out / "clock_report.rpt").write_text("\n".join(lines + [""] + pin_lines) + "\n")
     print("\n".join(lines))
-    print(f"report with every SRAM clock pin: {out / 'clock_report.rpt'}")
+    print(f"report with every SRAM clock pin and ring_clk flop: {out / 'clock_report.rpt'}")
     return 1 if failures else 0
 
 
