@@ -240,14 +240,18 @@ Level       Release 1.0,      Commit 4f0d3bf,   Worst drop,       Margin
             99% / 99.9%       99% / 99.9%       either run
 =========== ================= ================= ================= ========
 vpu_lane    4.1 / 9.5         3.2 / 10.0        13.1              10 ps
-agogo_vpu   10.3 / 17.8       7.2 / 13.6        22.2              18 ps
+agogo_vpu   10.3 / 17.8       7.2 / 13.6        22.2              14 ps
 =========== ================= ================= ================= ========
 
-Each level's margin is the larger 99.9th-percentile drop, rounded up. An
-endpoint whose drop is larger still, about one in a thousand, is judged by
-sign-off's hold check at FF and listed as a miss if it fails. A trial of the
-top's tree stage at 18 ps took 2,580 hold cells against 1,267 at 8 ps,
-7.73% against 3.95% of the top's cell area, under the limit of 10%.
+The lane's margin is the larger 99.9th-percentile drop, rounded up. The
+top's covers the 99.9th percentile of the later run only. At 18 ps the
+top's hold repair after the tree stopped at the resizer's buffer limit
+(3,588 hold buffers, about 10.3% of the top's cell area against the limit
+of 10%) with endpoints still 23.4 ps short of the margin, and the flow
+ended there. At 11 ps the top had taken 1,783 hold buffers (5.42%), so
+14 ps is expected to take about 2,600 (under 8%). An endpoint whose drop
+exceeds its level's margin is judged by sign-off's hold check at FF and
+listed as a miss if it fails.
 
 2 Load and store path to the farthest lane
 ==========================================

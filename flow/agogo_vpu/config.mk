@@ -119,10 +119,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
 # Hold is repaired with this margin after the tree and again at global
 # route, and nothing repairs hold on the routed database. The margin covers
 # the 99.9th-percentile hold slack lost from the tree to the routed,
-# extracted database by the endpoints within 30 ps of hold at FF, at most
-# 17.8 ps in the measured tops, so sign-off's own hold check sees what is
-# left (make own-hold-drift; budgets, section 1.7).
-export HOLD_SLACK_MARGIN      = 18
+# extracted database by the endpoints within 30 ps of hold at FF in the
+# latest full run, 13.6 ps, but not release 1.0's 17.8 ps: at 18 ps the
+# tree's hold repair stopped at the resizer's buffer limit (3,588 hold
+# buffers, over 10% of the top's cell area) with endpoints unrepaired
+# (make own-hold-drift; budgets, section 1.7).
+export HOLD_SLACK_MARGIN      = 14
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
