@@ -180,28 +180,37 @@ from):
 The budget of a group is its worst port over all lanes at FF, where hold
 binds, less a margin of 10 ps; for an output, the 10 ps of uncertainty that
 the lane's own check adds again is taken off too. The check fails when a
-constraint lies above its group's budget. The budgets of the two full runs
-(``doc/reports/lane_min_budget_release_1_0.rpt`` and
-``doc/reports/lane_min_budget_release_1_1_run.rpt``, the make signoff of
-commit 4f0d3bf) and the constraints are listed below, in ps. The store and
-scoreboard budgets moved between layouts by up to 5 and 10 ps (the working
-run of commit efe0f19 gave -28 and -38 ps), so their constraints lie 7 and
-10 ps below the lowest budget.
+constraint lies above its group's budget. The budgets of three full runs
+and the constraints are listed below, in ps: release 1.0
+(``doc/reports/lane_min_budget_release_1_0.rpt``), the make signoff of
+commit 4f0d3bf (``doc/reports/lane_min_budget_release_1_1_run.rpt``) and
+that of commit c14130c (``doc/reports/lane_min_budget_ring_reset_run.rpt``), whose lane
+was built with the constraints of the last column.
 
-=========== ====== ====================== =========== =========== ==========
-Group       Dir    Ports                  Budget,     Budget,     Constraint
-                                          release 1.0 4f0d3bf
-=========== ====== ====================== =========== =========== ==========
-issue       in     ``iss_*``, ``rst_n``   10          14          10
-load        in     ``ld_valid``,          6           16          6
+=========== ====== ====================== ======== ======== ======== ==========
+Group       Dir    Ports                  Release  4f0d3bf  c14130c  Constraint
+                                          1.0
+=========== ====== ====================== ======== ======== ======== ==========
+issue       in     ``iss_*``, ``rst_n``   10       14       12       10
+load        in     ``ld_valid``,          6        16       5        6
                    ``ld_data``,
                    ``ld_present``
-st_credit   in     ``st_credit``          17          24          17
-credit      out    ``ld_credit``          -18         -7          -18
-store       out    ``st_*`` but           -26         -23         -33
+st_credit   in     ``st_credit``          17       24       21       17
+credit      out    ``ld_credit``          -18      -7       -8       -18
+store       out    ``st_*`` but           -26      -23      -35      -33
                    ``st_credit``
-scoreboard  out    ``sb_*``               -40         -48         -58
-=========== ====== ====================== =========== =========== ==========
+scoreboard  out    ``sb_*``               -40      -48      -35      -58
+=========== ====== ====================== ======== ======== ======== ==========
+
+The store and scoreboard constraints were set 7 and 10 ps below the lowest
+budget of the earlier runs, because those budgets had moved by up to 5 and
+10 ps between layouts. In the layout of commit c14130c the load budget fell
+1 ps and the store budget 2 ps below their constraints, so the check fails
+there and the two groups stand in ``signoff/pending``. Flat timing of that
+layout meets hold at FF on both groups (load paths +28.39 ps, store paths
++30.31 ps at the lane boundary), so the shortfall is in the 10 ps margin of
+the budget, not in the path. A new lane constraint needs a new layout of
+both levels, since the top is timed against the lane's views.
 
 The same delays bind in shift mode, whose clock tree is the same. The SS
 figures are larger for the inputs, so the FF ones bind there too. For the

@@ -13,7 +13,8 @@ Rows DR-1 to DR-13 come from a review of the design specification against
 the requirements, in which concrete cases were worked by reading. No flow or
 simulation was run for it. Rows R2-1 to R2-6 are further cases found later by
 reading the specification. Rows R5-1 to R5-6 come from the run records and
-reports of release 1.0. This document records the findings and what covers each, and it
+reports of release 1.0, and rows R6-1 to R6-4 from the bench, the flow and
+the own checks after them. This document records the findings and what covers each, and it
 describes no review meeting. Every fix below is part of the design
 specification or the interface specification.
 
@@ -260,9 +261,10 @@ The findings are listed below.
        (the extremes of the launching registers' arrivals, their minimum
        clock-to-output and wire) less 10 ps. The top checks the spine's share
        through the lane views' hold arcs.
-     - ``make own-lane-min-budget`` in the release 1.1 ``make signoff``, which
-       fails when the lane's constraints lack the groups' minimum delays, and
-       the issue-cone count of hold cells in the run record of boundary hold.
+     - ``make own-lane-min-budget`` in ``make signoff``, which fails when
+       the lane's constraints lack a group's minimum delay or give one above
+       its budget (``make checks-fail`` feeds it such a table), and the
+       issue-cone count of hold cells in the run record of boundary hold.
    * - R5-6
      - The lanes' timing views give their input pins no slew limit, and the
        top set none on the design, so the top drove lane inputs with edges
@@ -274,6 +276,48 @@ The findings are listed below.
        not kept.
      - Run record "release 1.1", section 4 (the probe at SS and the trial).
        No check covers it yet.
+   * - R6-1
+     - A ring write accepted just before a core reset waited for the refresh
+       handshake in flight and could reach the ``clk`` registers up to about
+       77 ns after its last word, after a reset of the minimum 40 ns that
+       started after the word, so the register read back the written value
+       after the reset. The derivation of the minimum length counted the
+       synchronizer only.
+     - serious
+     - The ring station drops a pending write whose request is not yet up
+       when it sees the core in reset, and raises no write while it sees the
+       reset. The derivation counts the write's last request (design
+       specification, section 5).
+     - ``test=ring_core_reset`` (456 cases, 82 failed before the change) and
+       the ``rst_n`` sweep of ``test=ring``, which now asks for 0.
+   * - R6-2
+     - The flow's hold margins were set to cover only the 99th-percentile hold
+       drop from the tree to the routed database, on the ground that the
+       post-route ECO stage repairs the rest, but that stage makes no change
+       unless ``ECO_ROUTE`` is 1.
+     - moderate
+     - Margins of 10 ps (lane) and 14 ps (top), the 99.9th-percentile drops
+       of the latest full run; the top's falls short of release 1.0's 17.8 ps
+       because 18 ps exceeds the hold-buffer limit (budgets, section 1.7).
+     - Sign-off's hold check at FF of both levels and ``make
+       own-hold-drift`` in ``make signoff``.
+   * - R6-3
+     - The lane's minimum-delay check printed PASS whatever the constraints
+       held, and the ``sb_*`` outputs had -40 ps against a budget of -48 ps.
+     - moderate
+     - The check fails on a constraint above its budget. The store and
+       scoreboard outputs take -33 and -58 ps (budgets, section 1.6). Open:
+       the layout of commit c14130c gave budgets 1 ps (load) and 2 ps
+       (store) below the constraints (``signoff/pending``).
+     - ``make own-lane-min-budget`` in ``make signoff``; ``make
+       checks-fail``.
+   * - R6-4
+     - No check measured the insertion delay of the ``ring_clk`` flops.
+     - minor
+     - The clock report times every ``ring_clk`` flop in the flat sessions
+       and holds it to 600 ps at SS.
+     - ``make own-clock-report`` in ``make signoff``; ``make
+       own-checks-fail`` delays one ring flop by 700 ps.
 
 2 Margins
 =========

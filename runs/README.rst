@@ -38,4 +38,8 @@ release_1_1 (lane)          4f0d3bf      release, PASS  +0.046  0       +0.005  
 release_1_1 (top)           4f0d3bf      GDS, FAIL      +0.044  0       +0.001  --         12,648 2,400
 release_1_1, ECO (top)      f7da6a7      ECO route      +0.055  0       +0.002  --         --     --
 release_1_1, limit (top)    7b6b3db      global route   +0.030  --      --      0          --     --
+ring_reset_layout (lane)    2be7f98      GDS, PASS      +0.036  0       +0.007  --         0      4,069
+ring_reset_layout, 18 ps    e6b0f9c      clock tree,    --      --      --      --         --     --
+(top)                                    stopped
+ring_reset_layout (top)     c14130c      GDS, PASS      +0.029  0       +0.004  0          0      2,546
 =========================== ============ ============== ======= ======= ======= ========== ====== ===========
