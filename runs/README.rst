@@ -42,4 +42,6 @@ ring_reset_layout (lane)    2be7f98      GDS, PASS      +0.036  0       +0.007  
 ring_reset_layout, 18 ps    e6b0f9c      clock tree,    --      --      --      --         --     --
 (top)                                    stopped
 ring_reset_layout (top)     c14130c      GDS, PASS      +0.029  0       +0.004  0          0      2,546
+ring_reset_layout, ECO      a5b2641+     ECO route,     +0.024  --      +0.008  --         --     --
+trial (top)                              FAIL
 =========================== ============ ============== ======= ======= ======= ========== ====== ===========

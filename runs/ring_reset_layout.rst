@@ -178,8 +178,39 @@ session.
   session by 700 ps; the clock report fails with ``FAIL: func_SS: ring_clk
   insertion 909.8 ps at u_ring_station.write_pending$_SDFFE_PN0P_/CLK, 1
   flops over 600 ps``. Every other damaged input was caught as before.
-- CI: ``.ci/run`` with an empty HOME on a fresh clone of c14130c: ``make
-  test: every step passed``, 1,297 s, while the top's sign-off ran.
+- CI: ``.ci/run`` with an empty HOME on fresh clones of c14130c (``make
+  test: every step passed``, 1,297 s, while the top's sign-off ran) and of
+  a5b2641 (the same, 1,661 s, beside the trial of section 6).
+
+6 Trial of the post-route ECO stage's route
+===========================================
+
+The top's margin cannot cover the hold drop (section 2), so a post-route
+repair whose route keeps the deck's rules would close the gap. The stage's
+own route broke the rules in the make signoff of 4f0d3bf. One difference
+from the flow's route is that the stage never reads the platform's global
+route settings (``FASTROUTE_TCL``: layer adjustment 0.25 and the signal
+and clock layer ranges). A trial on a copy of this run's routed top, with
+``source $::env(FASTROUTE_TCL)`` added before the stage's global route (not
+committed), ``ECO_FORCE_HOLD_MARGIN=6`` so that the stage has work, and 6
+threads::
+
+    routed database: setup 30.0 ps, hold 3.3 ps, slew 0, capacitance 0 pins
+    5 cells added, 3 resized, 0 moved, 0 removed; 16 nets touched, wires of all 17053 routed nets removed
+    after the change: setup 24.2 ps, hold 8.1 ps, slew 0, capacitance 0 pins
+    router markers 0, every net routed: yes
+
+The detailed route took 49.0 min. After the finish stage and a new GDS,
+``signoff run --only routing,lvs,electrical,slack,drc`` gave electrical and
+slack PASS, and failed routing and LVS with the same kind of markers as
+before: minimum area 13,348 (M2), 967 (M3), 676 (M4), 273 (M5) and 9 (M6),
+corner spacing 84 (M2), 982 (M3), 240 (M4), 25 (M5) and 1 (M6), four end
+of line markers on one M4 net, and two M2 wires of the database missing
+from the GDS. The DRC check was stopped once these were known. The
+platform's route settings are therefore not the cause; the router reports
+none of these markers, and sign-off's routing check finds them on the
+stage's result only. The cause is still not traced, and the stage keeps
+making no change unless ``ECO_ROUTE`` is 1.
 
 Not run: ``signoff run --release`` of either level, a second DRC draw, the
 lane-level bench of release 1.0's open list.
