@@ -234,33 +234,42 @@ launch earlier than that, the top's repair takes the difference.
 ---------------------------
 
 The flow repairs hold with ``HOLD_SLACK_MARGIN`` after the clock tree and
-again at global route. No stage repairs hold on the routed, extracted
-database, so the margin must cover the drop from the tree to that database.
-``make own-hold-drift`` (``scripts/hold_drift.py``) times the hold slack of
-every endpoint of a level after the tree (placement parasitics), at global
-route and routed (sign-off's extracted parasitics), and reports how much it
-drops. For the endpoints within 30 ps of hold, at FF, in ps, the two full
-runs gave the drops below (``doc/reports/hold_drift_release_1_0.rpt`` and
-``doc/reports/hold_drift_release_1_1_run.rpt``, the make signoff of commit
-4f0d3bf).
+again at global route. The post-route ECO stage (``flow/common/eco.tcl``)
+then times the routed database with its extracted parasitics at both
+corners and, where it finds a hold, setup, slew or capacitance miss,
+repairs it (hold to 0 ps), routes the level again and keeps the result only
+if the router leaves no violation, every net is routed and no figure is
+worse; it refuses a change of more than 100 cells. The margin is set so
+that this stage has little or nothing to do. ``make own-hold-drift``
+(``scripts/hold_drift.py``) times the hold slack of every endpoint of a
+level after the tree (placement parasitics), at global route and routed
+(sign-off's extracted parasitics), and reports how much it drops. For the
+endpoints within 30 ps of hold, at FF, in ps, the three full runs gave the
+drops below (``doc/reports/hold_drift_release_1_0.rpt``,
+``doc/reports/hold_drift_release_1_1_run.rpt`` for the make signoff of
+commit 4f0d3bf and ``doc/reports/hold_drift_ring_reset_run.rpt`` for that
+of c14130c).
 
-=========== ================= ================= ================= ========
-Level       Release 1.0,      Commit 4f0d3bf,   Worst drop,       Margin
-            99% / 99.9%       99% / 99.9%       either run
-=========== ================= ================= ================= ========
-vpu_lane    4.1 / 9.5         3.2 / 10.0        13.1              10 ps
-agogo_vpu   10.3 / 17.8       7.2 / 13.6        22.2              14 ps
-=========== ================= ================= ================= ========
+=========== ============= ============= ============= =========== ========
+Level       Release 1.0,  4f0d3bf,      c14130c,      Worst drop, Margin
+            99% / 99.9%   99% / 99.9%   99% / 99.9%   any run
+=========== ============= ============= ============= =========== ========
+vpu_lane    4.1 / 9.5     3.2 / 10.0    3.1 / 7.6     13.1        10 ps
+agogo_vpu   10.3 / 17.8   7.2 / 13.6    6.5 / 17.3    22.2        14 ps
+=========== ============= ============= ============= =========== ========
 
-The lane's margin is the larger 99.9th-percentile drop, rounded up. The
-top's covers the 99.9th percentile of the later run only. At 18 ps the
-top's hold repair after the tree stopped at the resizer's buffer limit
-(3,588 hold buffers, about 10.3% of the top's cell area against the limit
-of 10%) with endpoints still 23.4 ps short of the margin, and the flow
-ended there. At 11 ps the top had taken 1,783 hold buffers (5.42%), so
-14 ps is expected to take about 2,600 (under 8%). An endpoint whose drop
-exceeds its level's margin is judged by sign-off's hold check at FF and
-listed as a miss if it fails.
+The lane's margin is the largest 99.9th-percentile drop, rounded up. The
+top's covers the 99.9th percentile of the make signoff of 4f0d3bf only. At
+18 ps the top's hold repair after the tree stopped at the resizer's buffer
+limit (3,588 hold buffers, about 10.3% of the top's cell area against the
+limit of 10%) with endpoints still 23.4 ps short of the margin, and the
+flow ended there; at 14 ps the top took 8.04% in the make signoff of
+c14130c. An endpoint whose drop exceeds its level's margin and that misses
+hold on the routed database is left to the ECO stage. In the three runs
+no endpoint missed hold at sign-off (in that of c14130c, routed hold at FF
++4.4 ps at the top and +7.3 ps in the lane, and the stage found nothing to
+repair).
+Sign-off's hold check at FF judges the result.
 
 2 Load and store path to the farthest lane
 ==========================================

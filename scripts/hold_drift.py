@@ -327,8 +327,8 @@ def suggested(figures, flow_margin):
     """The suggested margin of a level, the 99.9th-percentile drop that it starts from, and its count.
 
     The 99.9th-percentile drop from the clock tree to the routed database at FF, over the near-critical
-    endpoints, rounded up. No stage repairs hold on the routed database, so sign-off's hold check is
-    left only the rest. It is not set below the flow's margin of the measured databases when their
+    endpoints, rounded up. The post-route ECO stage repairs a hold miss on the routed database within its
+    cell limit, and sign-off's hold check judges the result; the margin keeps that repair small. It is not set below the flow's margin of the measured databases when their
     routed database has no hold miss at either corner, since a lower margin is not shown to be safe.
     """
     row = figures.get("fast")
@@ -448,12 +448,13 @@ def report(arguments, inputs, sessions, figures, near):
     lines += [
         f"{section} Suggested hold margin",
         "",
-        "Rule: no stage repairs hold on the routed database, so the margin of each level is the",
+        "Rule: the margin of each level is the",
         "99.9th-percentile drop (nearest rank) from the clock tree to the routed database at FF, over the",
         f"endpoints with less than {near:g} ps of hold slack after the tree, rounded up to a whole ps. It is",
         "not set below the flow's margin of the measured databases where their routed database has no hold",
-        "miss at either corner: a lower margin is not shown to be safe. Sign-off's hold check judges the",
-        "endpoints whose drop is larger.",
+        "miss at either corner: a lower margin is not shown to be safe. An endpoint whose drop is larger",
+        "and that misses hold on the routed database is left to the post-route ECO stage (at most 100",
+        "changed cells), and sign-off's hold check judges the result.",
         "",
         "  Suggested HOLD_SLACK_MARGIN: "
         + ", ".join(f"{inputs[level]['design']} {overall[level]} ps (flow {inputs[level]['margin']:g} ps)"

@@ -117,10 +117,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
                                 -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Hold is repaired with this margin after the tree and again at global
-# route, and nothing repairs hold on the routed database. The margin covers
-# the 99.9th-percentile hold slack lost from the tree to the routed,
-# extracted database by the endpoints within 30 ps of hold at FF in the
-# latest full run, 13.6 ps, but not release 1.0's 17.8 ps: at 18 ps the
+# route; the post-route ECO stage (flow/common/eco.tcl) repairs a hold miss
+# left on the routed, extracted database. The margin covers the
+# 99.9th-percentile hold slack lost from the tree to the routed database by
+# the endpoints within 30 ps of hold at FF in the make signoff of 4f0d3bf,
+# 13.6 ps, but not release 1.0's 17.8 ps or c14130c's 17.3 ps: at 18 ps the
 # tree's hold repair stopped at the resizer's buffer limit (3,588 hold
 # buffers, over 10% of the top's cell area) with endpoints unrepaired
 # (make own-hold-drift; budgets, section 1.7).

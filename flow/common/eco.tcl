@@ -6,17 +6,20 @@
 # setup and hold at every corner. Fanout is not counted here: the timer's
 # fanout count (sta::max_fanout_violation_count) crashed on the routed lane;
 # sign-off's electrical check judges it.
-# With nothing to repair, or a change found while ECO_ROUTE is not 1, the
-# routed database is written on unchanged. Else
+# With nothing to repair, the routed database is written on unchanged. Else
 # repair_design and repair_timing run on the routed parasitics, only new and
 # resized cells are legalised, and the design is routed again from a new
-# global route (its detailed route as long as the flow's own). The
-# result is kept only if the router leaves no violation, every net is
-# routed and no slew, capacitance or timing figure is worse; otherwise the
-# routed database stands and the log says why. Hold is
-# repaired to 0 ps (ECO_HOLD_MARGIN), a change of more than 100 cells
-# (ECO_MAX_CELLS) is refused, and the detailed route stops after 64
-# passes (ECO_DR_END_ITER).
+# global route with the platform's route settings (its detailed route as
+# long as the flow's own). The routed result is written before it is
+# extracted: OpenRCX's extraction rewrites the wires that it reads, and a
+# database written after it lost the router's minimum-area patches (on a
+# small block, 1,374 minimum-area and 955 short markers in a later
+# check_drc, against none before). The result is kept only if the router
+# leaves no violation, every net is routed and no slew, capacitance or
+# timing figure is worse; otherwise the routed database stands and the log
+# says why. Hold is repaired to ECO_HOLD_MARGIN (0 ps by default), a change
+# of more than 100 cells (ECO_MAX_CELLS) is refused, and the detailed route
+# stops after 64 passes (ECO_DR_END_ITER). ECO_ROUTE = 0 measures only.
 #
 # Writes 5_4_eco.odb, 5_4_eco_cells.rpt (every cell added, removed or
 # resized) and 5_4_eco.rpt (figures before and after).
@@ -35,6 +38,8 @@ set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set out     $results/5_4_eco.odb
+set routed_db $results/5_4_eco_routed.odb
+file delete -force $routed_db
 set cells_rpt [open $reports/5_4_eco_cells.rpt w]
 set eco_rpt   [open $reports/5_4_eco.rpt w]
 
@@ -95,11 +100,9 @@ if {[env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
     eco_say "stage test: hold margin $hold_margin ps forced"
 }
 
-# The stage's own route of a change broke the deck's rules at the top
-# (12,251 M2 minimum-area and 11,793 V1 enclosure markers at sign-off, with
-# 0 router markers), so a change is routed only when ECO_ROUTE is 1.
-if {$need && ![env_var_equals ECO_ROUTE 1] && ![env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
-    eco_say "change not made: ECO_ROUTE is not 1, so the routed database is kept with its misses"
+# ECO_ROUTE = 0 leaves the routed database with its misses.
+if {$need && [env_var_equals ECO_ROUTE 0] && ![env_var_exists_and_non_empty ECO_FORCE_HOLD_MARGIN]} {
+    eco_say "change not made: ECO_ROUTE is 0, so the routed database is kept with its misses"
     puts $cells_rpt "# no change"
     close $cells_rpt
     close $eco_rpt
@@ -237,6 +240,10 @@ set failed [catch {
         }
     }
     pin_access {*}$access_args
+    # the flow's layer adjustment and signal and clock layer ranges
+    if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+        source $::env(FASTROUTE_TCL)
+    }
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
     # ----------------------------------------------------------------------------
@@ -269,6 +276,8 @@ set failed [catch {
         filler_placement $::env(FILL_CELLS)
     }
     global_connect
+    # written before the extraction, which rewrites the wires
+    orfs_write_db $routed_db
 
     eco_extract after
     set after [eco_figures]
@@ -308,4 +317,4 @@ if {$markers || !$routed || [llength $worse]} {
 }
 eco_say "change kept"
 close $eco_rpt
-orfs_write_db $out
+file rename -force $routed_db $out

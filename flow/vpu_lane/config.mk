@@ -95,11 +95,11 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold is repaired with this margin after the tree and again at global
-# route, and nothing repairs hold on the routed database. The margin covers
-# the 99.9th-percentile hold slack lost from the tree to the routed,
-# extracted database by the endpoints within 30 ps of hold at FF, at most
-# 10.0 ps in the measured lanes, so sign-off's own hold check sees what
-# is left (make own-hold-drift; budgets, section 1.7).
+# route; the post-route ECO stage (flow/common/eco.tcl) repairs a hold miss
+# left on the routed, extracted database. The margin covers the
+# 99.9th-percentile hold slack lost from the tree to the routed database by
+# the endpoints within 30 ps of hold at FF, at most 10.0 ps in the measured
+# lanes (make own-hold-drift; budgets, section 1.7).
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
