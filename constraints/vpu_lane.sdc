@@ -71,17 +71,19 @@ if {![info exists ::env(SDC_VIEW)]} {
 # spine's hold checks allow, each worst over every port of the group and
 # all lanes at FF, where hold binds, less a margin of 10 ps, in ps against
 # the lane's reference register. Each value is at or below the lowest
-# budget of the measured layouts, and the store and scoreboard outputs,
-# whose budgets moved by 5 and 10 ps between layouts, sit that far lower
-# again. The lane repairs hold against these; the spine's share is checked
-# at the top against the lane's timing views.
+# budget of the measured layouts (budgets, section 1.6). The load inputs
+# and the store outputs, whose budgets moved by up to 11 and 12 ps from one
+# layout to the next, sit that far below their lowest budget, and the
+# scoreboard outputs 10 ps below theirs (their budget moved by up to 13 ps).
+# The lane repairs hold against these; the spine's share is checked at the
+# top against the lane's timing views.
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
 set half_period [expr {$clock_period / 2.0}]
 set input_max   [dict get [list func 600 shift $half_period] $mode]
 set output_max  [dict get [list func 750 shift $half_period] $mode]
-set min_delay   [dict create issue 10 load 6 st_credit 17 ld_credit -18 store -33 scoreboard -58]
+set min_delay   [dict create issue 10 load -6 st_credit 17 ld_credit -18 store -47 scoreboard -58]
 
 # issue
 set issue_inputs [get_ports {iss_* rst_n}]
