@@ -296,19 +296,27 @@ The findings are listed below.
        post-route ECO stage repairs the rest, but that stage makes no change
        unless ``ECO_ROUTE`` is 1.
      - moderate
-     - Margins of 10 ps (lane) and 14 ps (top), the 99.9th-percentile drops
-       of the latest full run; the top's falls short of release 1.0's 17.8 ps
-       because 18 ps exceeds the hold-buffer limit (budgets, section 1.7).
-     - Sign-off's hold check at FF of both levels and ``make
-       own-hold-drift`` in ``make signoff``.
+     - Margins of 10 ps (lane) and 14 ps (top); the top's falls short of the
+       99.9th-percentile drops of release 1.0 (17.8 ps) and of c14130c (17.3
+       ps) because 18 ps exceeds the hold-buffer limit (budgets, section
+       1.7). The ECO stage's route had broken the deck's rules because the
+       stage wrote its database after OpenRCX's extraction, which drops the
+       router's minimum-area patches; it now writes the database first and
+       repairs a routed miss by default.
+     - Sign-off's hold check at FF of both levels, ``make own-hold-drift``
+       in ``make signoff``, and a forced stage test on the routed top with
+       sign-off of its result (run record "post-route ECO route and lane
+       minimum delays, layout and sign-off", section 2).
    * - R6-3
      - The lane's minimum-delay check printed PASS whatever the constraints
        held, and the ``sb_*`` outputs had -40 ps against a budget of -48 ps.
      - moderate
-     - The check fails on a constraint above its budget. The store and
-       scoreboard outputs take -33 and -58 ps (budgets, section 1.6). Open:
-       the layout of commit c14130c gave budgets 1 ps (load) and 2 ps
-       (store) below the constraints (``signoff/pending``).
+     - The check fails on a constraint above its budget. The layout of
+       commit c14130c gave budgets 1 ps (load) and 2 ps (store) below the
+       constraints, so the load inputs, store outputs and scoreboard outputs
+       now take -6, -47 and -58 ps, each at least as far below its lowest
+       measured budget as that budget has moved between layouts (budgets,
+       section 1.6).
      - ``make own-lane-min-budget`` in ``make signoff``; ``make
        checks-fail``.
    * - R6-4
