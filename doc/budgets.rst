@@ -180,37 +180,39 @@ from):
 The budget of a group is its worst port over all lanes at FF, where hold
 binds, less a margin of 10 ps; for an output, the 10 ps of uncertainty that
 the lane's own check adds again is taken off too. The check fails when a
-constraint lies above its group's budget. The budgets of three full runs
+constraint lies above its group's budget. The budgets of four full runs
 and the constraints are listed below, in ps: release 1.0
 (``doc/reports/lane_min_budget_release_1_0.rpt``), the make signoff of
-commit 4f0d3bf (``doc/reports/lane_min_budget_release_1_1_run.rpt``) and
-that of commit c14130c (``doc/reports/lane_min_budget_ring_reset_run.rpt``), whose lane
-was built with the constraints of the last column.
+commit 4f0d3bf (``doc/reports/lane_min_budget_release_1_1_run.rpt``), that
+of commit c14130c (``doc/reports/lane_min_budget_ring_reset_run.rpt``) and
+that of commit a187118 (``doc/reports/lane_min_budget_eco_route_run.rpt``),
+whose lane was built with the constraints of the last column.
 
-=========== ====== ====================== ======== ======== ======== ==========
-Group       Dir    Ports                  Release  4f0d3bf  c14130c  Constraint
+=========== ====== ====================== ======= ======= ======= ======= ==========
+Group       Dir    Ports                  Release 4f0d3bf c14130c a187118 Constraint
                                           1.0
-=========== ====== ====================== ======== ======== ======== ==========
-issue       in     ``iss_*``, ``rst_n``   10       14       12       10
-load        in     ``ld_valid``,          6        16       5        6
+=========== ====== ====================== ======= ======= ======= ======= ==========
+issue       in     ``iss_*``, ``rst_n``   10      14      12      20      10
+load        in     ``ld_valid``,          6       16      5       6       -6
                    ``ld_data``,
                    ``ld_present``
-st_credit   in     ``st_credit``          17       24       21       17
-credit      out    ``ld_credit``          -18      -7       -8       -18
-store       out    ``st_*`` but           -26      -23      -35      -33
+st_credit   in     ``st_credit``          17      24      21      27      17
+credit      out    ``ld_credit``          -18     -7      -8      -16     -18
+store       out    ``st_*`` but           -26     -23     -35     -28     -47
                    ``st_credit``
-scoreboard  out    ``sb_*``               -40      -48      -35      -58
-=========== ====== ====================== ======== ======== ======== ==========
+scoreboard  out    ``sb_*``               -40     -48     -35     -47     -58
+=========== ====== ====================== ======= ======= ======= ======= ==========
 
-The store and scoreboard constraints were set 7 and 10 ps below the lowest
-budget of the earlier runs, because those budgets had moved by up to 5 and
-10 ps between layouts. In the layout of commit c14130c the load budget fell
-1 ps and the store budget 2 ps below their constraints, so the check fails
-there and the two groups stand in ``signoff/pending``. Flat timing of that
-layout meets hold at FF on both groups (load paths +28.39 ps, store paths
-+30.31 ps at the lane boundary), so the shortfall is in the 10 ps margin of
-the budget, not in the path. A new lane constraint needs a new layout of
-both levels, since the top is timed against the lane's views.
+A group's budget moved by up to 11 ps (load), 12 ps (store) and 13 ps
+(scoreboard) from one run to the next. In the layout of commit c14130c the
+load budget fell 1 ps and the store budget 2 ps below the constraints of
+then (6 and -33 ps). The load and store constraints were then set 11 and 12
+ps below their lowest budget, the scoreboard's stays 10 ps below its
+lowest, and the others sit at or below their lowest budget; the layout of
+commit a187118, built with them, passes the check with each constraint
+between 2 ps (credit) and 19 ps (store) below its budget. A new lane
+constraint needs a new layout of both levels, since the top is timed
+against the lane's views.
 
 The same delays bind in shift mode, whose clock tree is the same. The SS
 figures are larger for the inputs, so the FF ones bind there too. For the
@@ -244,19 +246,21 @@ that this stage has little or nothing to do. ``make own-hold-drift``
 (``scripts/hold_drift.py``) times the hold slack of every endpoint of a
 level after the tree (placement parasitics), at global route and routed
 (sign-off's extracted parasitics), and reports how much it drops. For the
-endpoints within 30 ps of hold, at FF, in ps, the three full runs gave the
+endpoints within 30 ps of hold, at FF, in ps, the four full runs gave the
 drops below (``doc/reports/hold_drift_release_1_0.rpt``,
 ``doc/reports/hold_drift_release_1_1_run.rpt`` for the make signoff of
-commit 4f0d3bf and ``doc/reports/hold_drift_ring_reset_run.rpt`` for that
-of c14130c).
+commit 4f0d3bf, ``doc/reports/hold_drift_ring_reset_run.rpt`` for that of
+c14130c and ``doc/reports/hold_drift_eco_route_run.rpt`` for that of
+a187118).
 
-=========== ============= ============= ============= =========== ========
-Level       Release 1.0,  4f0d3bf,      c14130c,      Worst drop, Margin
-            99% / 99.9%   99% / 99.9%   99% / 99.9%   any run
-=========== ============= ============= ============= =========== ========
-vpu_lane    4.1 / 9.5     3.2 / 10.0    3.1 / 7.6     13.1        10 ps
-agogo_vpu   10.3 / 17.8   7.2 / 13.6    6.5 / 17.3    22.2        14 ps
-=========== ============= ============= ============= =========== ========
+=========== ============ ============ ============ ============ ========= ======
+Level       Release 1.0, 4f0d3bf,     c14130c,     a187118,     Worst     Margin
+            99% / 99.9%  99% / 99.9%  99% / 99.9%  99% / 99.9%  drop, any
+                                                                run
+=========== ============ ============ ============ ============ ========= ======
+vpu_lane    4.1 / 9.5    3.2 / 10.0   3.1 / 7.6    3.1 / 7.5    13.3      10 ps
+agogo_vpu   10.3 / 17.8  7.2 / 13.6   6.5 / 17.3   7.8 / 14.3   22.2      14 ps
+=========== ============ ============ ============ ============ ========= ======
 
 The lane's margin is the largest 99.9th-percentile drop, rounded up. The
 top's covers the 99.9th percentile of the make signoff of 4f0d3bf only. At
@@ -265,10 +269,10 @@ limit (3,588 hold buffers, about 10.3% of the top's cell area against the
 limit of 10%) with endpoints still 23.4 ps short of the margin, and the
 flow ended there; at 14 ps the top took 8.04% in the make signoff of
 c14130c. An endpoint whose drop exceeds its level's margin and that misses
-hold on the routed database is left to the ECO stage. In the three runs
-no endpoint missed hold at sign-off (in that of c14130c, routed hold at FF
-+4.4 ps at the top and +7.3 ps in the lane, and the stage found nothing to
-repair).
+hold on the routed database is left to the ECO stage. In the four runs
+no endpoint missed hold at sign-off; in that of a187118, the first with the
+stage's repair in place, routed hold at FF was +7.3 ps at the top and +6.4
+ps in the lane, and the stage found nothing to repair at either level.
 Sign-off's hold check at FF judges the result.
 
 2 Load and store path to the farthest lane

@@ -44,4 +44,10 @@ ring_reset_layout, 18 ps    e6b0f9c      clock tree,    --      --      --      
 ring_reset_layout (top)     c14130c      GDS, PASS      +0.029  0       +0.004  0          0      2,546
 ring_reset_layout, ECO      a5b2641+     ECO route,     +0.024  --      +0.008  --         --     --
 trial (top)                              FAIL
+eco_route_layout, ECO       930eba2 on   ECO route,     +0.024  0       +0.008  --         0      2,546
+stage test (top)            c14130c      PASS
+eco_route_layout (lane)     a187118      GDS, PASS      +0.030  0       +0.006  --         0      4,071
+eco_route_layout (top)      a187118      GDS, PASS      +0.039  0       +0.007  0          0      2,531
+release 1.2 (lane)          a187118      release, PASS  +0.030  0       +0.006  --         0      4,071
+release 1.2 (top)           a187118      release, PASS  +0.039  0       +0.007  --         0      2,531
 =========================== ============ ============== ======= ======= ======= ========== ====== ===========
